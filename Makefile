@@ -50,7 +50,8 @@ signoff:
 	$(MAKE) top-gds || status=1; \
 	$(SIGNOFF) run signoff/pool.toml -j $(THREADS) --out build/signoff/pool || status=1; \
 	bash scripts/four_state.sh || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks BANK_SCAN_DB=build/bank/final.odb TOP_SCAN_DB=build/top/final.odb \
+	  SLVT_DBS="build/bank/final.odb build/top/final.odb" || status=1; \
 	$(MAKE) rc-correlation || status=1; \
 	$(MAKE) stage-margins || status=1; \
 	exit $$status

@@ -5,6 +5,12 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# TEST MODE
+# test_mode is tied low in functional operation: it hands the reset to the tester and
+# bypasses the reset synchronizer (see the shift mode). scan_en stays free, so that the
+# scan paths between neighbouring flops are timed and repaired at speed.
+set_case_analysis 0 [get_ports test_mode]
+
 # OCV
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -43,8 +49,8 @@ set_output_delay {*}$outside -max $station_budget $station_outputs
 set_output_delay {*}$outside -min 0 $station_outputs
 
 # TEST PORTS
-# scan_en and test_mode stay free here, so that the scan and gate enables are timed at
-# speed. The shift mode holds them.
+# scan_en stays free here, so that the scan and gate enables are timed at speed; test_mode
+# keeps its input delay under the case analysis above. The shift mode holds both.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $station_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

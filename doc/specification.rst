@@ -531,7 +531,7 @@ The band needs M6 straps as well as M5, because without them ``pdngen`` could no
 Scan
 ----
 
-The design has full scan. Every chain stays within one clock domain and one level, and has its own ``scan_in`` and ``scan_out`` pair. A bank has four chains of about 2,930 flops (11,735 scan flops in bank_130c). The top has seven chains of its own in the ``clk`` domain and one in the ``hclk`` domain, over 10,383 flops (top_place). Flops are swapped to ``SDFHx1`` by our own database script, because the flow's ``scan_replace`` crashes on ASAP7, and chains are stitched by location. ``SDFHx1`` has only QN, so each stage inverts, and a chain of odd length returns its data inverted. Reset synchronizers and clock-domain synchronizers stay off the chains.
+The design has full scan. Every chain stays within one clock domain and one level, and has its own ``scan_in`` and ``scan_out`` pair. A bank has four chains of about 2,930 flops (11,735 scan flops in bank_130c). The top has seven chains of its own in the ``clk`` domain and one in the ``hclk`` domain, over 10,383 flops (top_place). Flops are swapped to ``SDFHx1`` by our own database script, because the flow's ``scan_replace`` crashes on ASAP7, and chains are stitched by location. Once the bank's clock tree exists, each bank chain is stitched again so that the flops of one clock leaf follow each other, which keeps most shift steps on one clock path. ``SDFHx1`` has only QN, so each stage inverts, and a chain of odd length returns its data inverted. Reset synchronizers and clock-domain synchronizers stay off the chains.
 
 .. list-table::
    :header-rows: 1

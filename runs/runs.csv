@@ -36,3 +36,7 @@ bank_grt_h,pool_bank,grt,-36.0,-13959.5,-142.1,0,,7917.4
 top_place_c,pool,place,124.7,0.0,-7.8,,,
 top_cts_a,pool,cts,-594.7,-4769.2,-161.4,,,6434.7
 bank_signoff_grt,pool_bank,signoff,,,,,,
+bank_place_h,pool_bank,place,-34.1,-12126.3,-7.4,,,7367.0
+bank_cts_nid,pool_bank,cts,-116.6,-101918.7,-220.7,,,7894.3
+bank_cts_g,pool_bank,cts,-43.3,-1937.3,4.8,,,8437.7
+bank_grt_i,pool_bank,grt,-192.8,-93363.3,-3.7,42,,8536.4

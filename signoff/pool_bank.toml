@@ -51,3 +51,14 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 module = "sync_bit"
 text = ["if (rst) begin"]
 reason = "the bank has no synchronizer of its own, and every instance in the top ties rst to 0, so the reset arm is switched off by a constant"
+
+# CROSSINGS
+# rst_n is asserted asynchronously and released through the two-stage reset synchronizer.
+# In the functional mode test_mode is held at 0, so rst_n reaches only the synchronizer's
+# asynchronous clears. The shift mode gives rst_n an input delay and times it as data.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"

@@ -140,6 +140,13 @@ gate_taps
 detailed_placement
 estimate_parasitics -placement
 
+source flow/bank/scan_order.tcl
+for {set chain 0} {$chain < 4} {incr chain} {
+  order_by_leaf $chain
+}
+remove_unloaded_buffers
+estimate_parasitics -placement
+
 # CLOCK GATES
 # Every gate must still take its test enable from test_mode or scan_en through buffers.
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
@@ -173,11 +180,11 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -max_passes 20 -skip_gate_cloning -skip_last_gasp
 
 # HOLD
-# Hold is not repaired here. The inputs have no minimum delay and the gated branches
-# drift apart at FF, so a repair at the fast corner took 16,748 buffers, filled the core
-# to 71% and left global route with 1,172 overflows and -466 ps (bank_grt_g). Hold is
-# left for an ECO on the routed bank.
-
+# The inputs have a minimum delay of zero at the mean register clock, and the register
+# tree and the gated branches part at the root, so every path between them pays the
+# derate of both branches (about 22 ps at FF). The margin covers part of what the global
+# route's clock wires add, and the global-route stage repairs again.
+repair_timing -hold -hold_margin 10 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect

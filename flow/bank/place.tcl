@@ -55,8 +55,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  # The port leaves its old net, which the RTL tied low through a port buffer. That
+  # buffer and the net go, or the netlist would keep a second driver under the port's
+  # name; the tie cell goes below once nothing else reads it.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
   $scan_out disconnect
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] was driven by [$inst getName] ([[$inst getMaster] getName]), not by a port buffer"
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $old
+  }
   $scan_out connect $net
   puts "scan: chain $chain holds [llength $ordered] flops"
 }
@@ -146,6 +160,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
+report_stage "place"
 
 write_db $build/5_place.odb
 write_def $build/5_place.def

@@ -21,9 +21,9 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The router takes 14 threads, the most that the machine leaves it, and its result is
-# pinned to that count.
-set_thread_count 14
+# The router's result depends on its thread count, so the count is pinned. Ten leave
+# room for the top's stages beside it.
+set_thread_count 10
 # The routing layers, M2 to M6, are those that set_parasitics gives the global router.
 # The iterations are capped at 6, so that a route that does not converge still ends
 # with its markers written and the later stages can run on it.
