@@ -52,7 +52,7 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # RESET AND TEST
-set shader_test_inputs [get_ports {rst_n scan_en test_mode}]
+set shader_test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$shader -max 378 $shader_test_inputs
 set_input_delay {*}$shader -min 0 $shader_test_inputs
 
@@ -77,6 +77,12 @@ set_output_delay {*}$fabric -min 0 [get_ports scan_out[39]]
 # every level resolves the release in its own reset_sync. Bound its wire to
 # one clk period so that the top and the banks leave reset within a cycle of
 # each other, and drop the hold check, which means nothing for this input.
+# Its input delay counts from the clock edge itself rather than from a
+# register at the mean arrival. The bound ignores the latency of the reset
+# flops and bank pins, and a launch at the mean would charge the depth of the
+# tree to the wire (763 ps after the first tree).
+set_input_delay -clock clk -max 378 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

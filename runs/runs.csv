@@ -40,3 +40,6 @@ bank_place_h,pool_bank,place,-34.1,-12126.3,-7.4,,,7367.0
 bank_cts_nid,pool_bank,cts,-116.6,-101918.7,-220.7,,,7894.3
 bank_cts_g,pool_bank,cts,-43.3,-1937.3,4.8,,,8437.7
 bank_grt_i,pool_bank,grt,-192.8,-93363.3,-3.7,42,,8536.4
+top_cts_b,pool,cts,1.1,0.0,-144.3,,,7019.0
+top_grt_a,pool,grt,-231.8,-770.0,-253.8,0,,7082.1
+top_grt_b,pool,grt,-487.6,-14527.7,-170.3,0,,7020.3

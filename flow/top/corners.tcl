@@ -121,6 +121,124 @@ proc report_bank_clocks {} {
   }
 }
 
+# BRANCH MATCHING
+# The matching runs without derates, so that each corner's arrivals are the midpoints
+# that the port budgets count from, and max and min arrivals are those of SS and FF.
+# Delay buffers go in series ahead of the earlier branch. The three kinds scale
+# differently from FF to SS (SLVT about 1.5 times, LVT 1.6, RVT 1.75), so a mix of them
+# can match both corners at once. Each round inserts the mix that its estimates call
+# for, and then scales the estimates by the change it measured.
+set delay_buffers {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+set delay_estimates [dict create BUFx16f_ASAP7_75t_SL {18.0 12.0} \
+  BUFx16f_ASAP7_75t_L {20.0 12.5} BUFx16f_ASAP7_75t_R {25.0 14.0}]
+set delay_count 0
+proc insert_delay {loads master} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set name clock_delay_[incr ::delay_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name clock_delay_[incr ::delay_count]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_output]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# The counts of each kind, up to 20 of each, that leave the least difference at the
+# worse corner, and that difference
+proc delay_mix {slow fast} {
+  lassign $::delay_buffers first second third
+  lassign [dict get $::delay_estimates $first] first_slow first_fast
+  lassign [dict get $::delay_estimates $second] second_slow second_fast
+  lassign [dict get $::delay_estimates $third] third_slow third_fast
+  set best [list 0 0 0]
+  set best_error [expr {max(abs($slow), abs($fast))}]
+  for {set i 0} {$i <= 20} {incr i} {
+    for {set j 0} {$j <= 20} {incr j} {
+      for {set k 0} {$k <= 20} {incr k} {
+        set error [expr {max(abs($slow - $i * $first_slow - $j * $second_slow - $k * $third_slow), \
+          abs($fast - $i * $first_fast - $j * $second_fast - $k * $third_fast))}]
+        if {$error < $best_error - 0.5} {
+          set best [list $i $j $k]
+          set best_error $error
+        }
+      }
+    }
+  }
+  return [list $best $best_error]
+}
+
+proc match_branches {label loads_a loads_b} {
+  lassign [branch_skew] slow fast
+  set start [list $slow $fast]
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    set sign [expr {$slow > 0 ? 1 : -1}]
+    set counts [lindex [delay_mix [expr {abs($slow)}] [expr {$sign * $fast}]] 0]
+    if {[tcl::mathop::+ {*}$counts] == 0} break
+    set planned_slow 0.0
+    set planned_fast 0.0
+    foreach master $::delay_buffers number $counts {
+      lassign [dict get $::delay_estimates $master] delay_slow delay_fast
+      set planned_slow [expr {$planned_slow + $number * $delay_slow}]
+      set planned_fast [expr {$planned_fast + $number * $delay_fast}]
+      for {set index 0} {$index < $number} {incr index} {
+        insert_delay [expr {$sign > 0 ? $loads_b : $loads_a}] $master
+        incr count
+      }
+    }
+    lassign [branch_skew] new_slow new_fast
+    set scale_slow [expr {abs($new_slow - $slow) / $planned_slow}]
+    set scale_fast [expr {abs($new_fast - $fast) / $planned_fast}]
+    dict for {master delays} $::delay_estimates {
+      lassign $delays delay_slow delay_fast
+      dict set ::delay_estimates $master [list [expr {$delay_slow * $scale_slow}] [expr {$delay_fast * $scale_fast}]]
+    }
+    set slow $new_slow
+    set fast $new_fast
+  }
+  puts [format "cts: %s %.1f ps apart at SS and %.1f at FF, %.1f and %.1f after %d delay buffers" \
+    $label {*}$start $slow $fast $count]
+  if {max(abs($slow), abs($fast)) > 15.0} {
+    error "cts: $label still [format {%.1f and %.1f} $slow $fast] ps apart, more than a delay buffer"
+  }
+}
+
+# The banks' registers less the top's, at SS and at FF
+proc branch_skew {} {
+  estimate_parasitics -placement
+  set banks [bank_clock_pins]
+  set registers [register_clock_pins clk]
+  return [list \
+    [expr {[mean_arrival $banks max] + [bank_latency slow] - [mean_arrival $registers max]}] \
+    [expr {[mean_arrival $banks min] + [bank_latency fast] - [mean_arrival $registers min]}]]
+}
+
+# The loads of clk at the root of each branch: the first cell ahead of the trunk, and the rest
+proc branch_loads {} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst bank_clock_1] findITerm A]
+  while {[[$iterm getNet] getName] ne "clk"} {
+    set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  }
+  set registers {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && $load ne $iterm} {
+      lappend registers $load
+    }
+  }
+  return [list [list $iterm] $registers]
+}
+
 # CLOCK GATES
 # Every gate's test enable must still come from test_mode or scan_en, and from nothing
 # else, through whatever buffers and gates repair has put in between.
@@ -144,10 +262,31 @@ proc check_gate_enables {} {
 # HOLD REPAIR
 # scan_en is freed while hold is repaired, so that the scan paths between neighbouring
 # flops are mended as well. Its own paths are left out, because every mode holds it.
+# Inputs that run straight to bank pins (the operand ports and the banks' scan inputs)
+# are left out too. Each bank meets its own input hold against a minimum input delay
+# of 0 at its mean clock, which the trunk matches to the top's, so a miss there belongs
+# to the bank, and buffers on those wires would only hide it.
+proc bank_only_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set iterms [[$bterm getNet] getITerms]
+    set outside [lmap iterm $iterms { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : 1} }]
+    if {[llength $iterms] && ![llength $outside]} {
+      lappend ports [get_ports [$bterm getName]]
+    }
+  }
+  return $ports
+}
+
 proc repair_hold {} {
+  set straight [bank_only_inputs]
+  puts "hold: [llength $straight] inputs run straight to bank pins and are left to the banks"
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
-  repair_timing -hold -skip_gate_cloning
+  set_false_path -hold -from $straight
+  repair_timing -hold -skip_gate_cloning -max_buffer_percent 40
+  unset_path_exceptions -hold -from $straight
   set_case_analysis 0 [get_ports scan_en]
 }
 

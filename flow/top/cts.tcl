@@ -4,8 +4,26 @@ read_stage 5_place
 set_wire_estimates
 set_dont_use $::env(TOP_DONT_USE)
 set block [ord::get_db_block]
-set clock_buffer BUFx12_ASAP7_75t_L
-set root_buffer BUFx16f_ASAP7_75t_L
+
+# NETS INTO THE BANKS
+# The placement saw the banks as black boxes, so their input pins were no loads and
+# repair_design left the nets to them unbuffered. Synthesis merged the mirrored station
+# registers of banks k and 7-k, so some of those nets run 980 um (dn_release_owner of
+# banks 0 and 7 had 1.4 ns of wire delay). Now that the views give the pins a load,
+# repair_design takes the nets that break a slew or capacitance limit, and timing repair
+# after the tree takes the rest.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# CLOCK BUFFERS
+# The register tree is built from SLVT buffers and the bank trunk from LVT ones. The
+# bank's own latency grows less from FF to SS than an LVT tree's does (191 to 301 ps),
+# so with an LVT register tree matched at SS the banks' registers were clocked 31 ps
+# after the top's at FF. An SLVT tree grows about as the bank does, and is shorter.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_L
 
 # BANK CLOCK PINS
 # The tree builder would put the banks on a macro tree of its own and delay one side by
@@ -33,78 +51,13 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BRANCH MATCHING
-# Buffers are put in series ahead of the earlier of two branches until their mean clocks
-# agree within half a buffer's delay, at the slow corner. The measure gives branch a's
-# clock minus branch b's. Each round adds as many buffers as the last round's delay per
-# buffer calls for, since the first one drives a larger root and is slower than the rest.
-# Root buffers keep that first step near 25 ps, where a BUFx4 took 60.
-set delay_buffer $root_buffer
-set delay_count 0
-proc insert_delay {loads count} {
-  global block delay_buffer
-  set net [[lindex $loads 0] getNet]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_[incr ::delay_count]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-proc match_branches {label measure loads_a loads_b} {
-  set skew [$measure]
-  set loads $loads_a
-  if {$skew > 0} {
-    set loads $loads_b
-  }
-  set remaining $skew
-  set added 1
-  set step 0.0
-  set count 0
-  while {abs($remaining) > max(5.0, $step / 2)} {
-    if {$count > 60} {
-      error "cts: $label still $remaining ps apart after $count delay buffers"
-    }
-    insert_delay $loads $added
-    incr count $added
-    set previous $remaining
-    set remaining [$measure]
-    set step [expr {abs($previous - $remaining) / $added}]
-    if {$step < 1.0} {
-      error "cts: a delay buffer moves $label by only $step ps"
-    }
-    if {($remaining > 0) != ($skew > 0)} break
-    set added [expr {max(1, round(abs($remaining) / $step))}]
-  }
-  puts [format "cts: %s %.1f ps apart, %.1f ps after %d delay buffers" $label $skew $remaining $count]
-}
-
-proc other_loads {net keep} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $keep} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # BANK TRUNK
 # A binary tree along the top row of the band, from the clk port to a leaf buffer under
 # each bank's clock pin. The banks sit at one pitch, so every branch has the same length
-# and the same buffers. Wires longer than max_segment get repeaters.
-set max_segment [expr {75 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# and the same buffers. Wires longer than max_segment get repeaters. With BUFx16f every
+# 100 um the bank pins are clocked at 387 ps at SS, against 451 ps with BUFx12 every
+# 75 um.
+set max_segment [expr {100 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set trunk_y 0
 foreach row [$block getRows] {
   set trunk_y [expr {max($trunk_y, [[$row getBBox] yMin])}]
@@ -117,7 +70,9 @@ proc trunk_buffer {master input x y} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # Each net is named apart from its buffer. The Yosys-based checks of sign-off stop on
+  # a cell and a net of one name.
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -130,17 +85,17 @@ proc pin_x {iterm} {
 }
 
 proc trunk_node {input from_x from_y pins} {
-  global max_segment trunk_y clock_buffer
+  global max_segment trunk_y trunk_buffer
   set xs [lmap iterm $pins { pin_x $iterm }]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set length [expr {abs($x - $from_x) + abs($trunk_y - $from_y)}]
   set repeaters [expr {int(ceil($length / $max_segment)) - 1}]
   for {set index 1} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
-    set input [trunk_buffer $clock_buffer $input \
+    set input [trunk_buffer $trunk_buffer $input \
       [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($trunk_y - $from_y)}]]
   }
-  set output [trunk_buffer $clock_buffer $input $x $trunk_y]
+  set output [trunk_buffer $trunk_buffer $input $x $trunk_y]
   if {[llength $pins] == 1} {
     [lindex $pins 0] connect $output
     return
@@ -156,27 +111,26 @@ set clock_net [$block findNet clk]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set core_y [[$block getCoreArea] yMin]
-set trunk_net [trunk_buffer $root_buffer $clock_net $port_x $core_y]
-set trunk_root [$block findInst bank_clock_$trunk_count]
+set trunk_net [trunk_buffer $trunk_buffer $clock_net $port_x $core_y]
 trunk_node $trunk_net $port_x $core_y $bank_clock_pins
 puts "cts: bank trunk of $trunk_count buffers"
 
-
 # BANKS AND REGISTERS
 set register_pins [register_clock_pins clk]
-proc bank_skew {} {
-  estimate_parasitics -placement
-  set banks [mean_arrival [bank_clock_pins] max]
-  return [expr {$banks + [bank_latency slow] - [mean_arrival $::register_pins max]}]
-}
-set register_loads [other_loads $clock_net $trunk_root]
-match_branches "bank and top registers" bank_skew [list [$trunk_root findITerm A]] $register_loads
+lassign [branch_loads] bank_loads register_loads
+unset_timing_derate
+match_branches "bank and top registers" $bank_loads $register_loads
 
 # Legalizing the trunk and the delay buffers moves the branches by up to 30 ps, so they
 # are matched once more after it.
 detailed_placement
-match_branches "bank and top registers, legalized" bank_skew [list [$trunk_root findITerm A]] $register_loads
+match_branches "bank and top registers, legalized" $bank_loads $register_loads
 detailed_placement
+estimate_parasitics -placement
+puts [format "cts: top's registers at %.1f ps at SS and %.1f at FF, banks' registers at %.1f and %.1f, without derates" \
+  [mean_arrival $register_pins max] [mean_arrival $register_pins min] \
+  [expr {[mean_arrival [bank_clock_pins] max] + [bank_latency slow]}] \
+  [expr {[mean_arrival [bank_clock_pins] min] + [bank_latency fast]}]]
 
 # TIMING REPAIR
 # The port budgets count from the mean register arrival once the tree exists, so the

@@ -14,11 +14,12 @@ global_connect
 # DETAILED ROUTE
 # M1 is used only to reach the cells' pins, as in the global route, and M8 and M9 are
 # left to the supply. TOP_ROUTE_ITERATIONS can stop the router early for a trial run,
-# with its markers left in the database.
+# with its markers left in the database. The router numbers its iterations from 0 and
+# runs the one it is given as the last.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set iterations {}
 if {$::env(TOP_ROUTE_ITERATIONS) ne ""} {
-  set iterations [list -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)]
+  set iterations [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]
 }
 detailed_route {*}$iterations \
   -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 5 -verbose 1
