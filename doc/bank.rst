@@ -354,7 +354,19 @@ A free entry of the replay queue at the tail takes the S2 data of every write in
 
 The bank has its own ``reset_sync`` on ``rst_n``. Functional registers (valid bits, pointers, flags, the filter, readies) take its output as a synchronous reset. Datapath registers (addresses, tags, data, lane-valid bits) have none.
 
-The scan ports are in the RTL so that the bank's LEF and RTL agree. ``scan_out`` is tied low there. Flops are swapped for scan flops and stitched into four chains after synthesis.
+The scan ports are in the RTL so that the bank's LEF and RTL agree. ``scan_out`` is tied low there. Flops are swapped for scan flops and stitched into four chains after synthesis, and the stitching removes the tie and its port buffer. ``test_mode`` is held low in the functional mode, where ``rst_n`` reaches only the synchronizer's clears.
+
+Clock tree and hold
+-------------------
+
+The register files' clock pins get their own buffers on an early tap of the register tree, so that they lead the registers by about 60 ps at SS and 30 ps at FF. Each clock gate is then moved to the net of the ungated tree that brings its registers to the ungated mean (``flow/bank/gate_taps.tcl``).
+
+The register tree and the gated branches part at the clock port, so a hold path between them gets no common-path credit and pays the 5% derates of both branches, about 22 ps at FF. Two steps keep the hold repair small:
+
+- After the tree, each chain is stitched again with the flops of each clock leaf in a row (``flow/bank/scan_order.tcl``). Shift steps inside a leaf share their whole clock path.
+- Hold is repaired after the tree with a 10 ps margin at FF and again after global route with the router's parasitics. The inputs need most of the rest, since their minimum delay is zero at the mean register clock.
+
+The run record bank_hold gives the figures of runs bank_cts_g and bank_grt_i.
 
 Size
 ----

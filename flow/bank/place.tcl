@@ -152,8 +152,13 @@ dict for {column loads} $by_column {
 global_connect
 
 # REPAIR
+# The functional constraints hold test_mode low, and repair skips a constant net, which
+# left its net to the 237 clock gates unbuffered (4 ns of slew in bank_route_i). It is
+# freed for the repair.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # DETAILED PLACEMENT
 detailed_placement

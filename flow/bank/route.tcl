@@ -25,8 +25,9 @@ global_connect
 # room for the top's stages beside it.
 set_thread_count 10
 # The routing layers, M2 to M6, are those that set_parasitics gives the global router.
-# The iterations are capped at 6, so that a route that does not converge still ends
-# with its markers written and the later stages can run on it.
+# The option names the last iteration, counted from 0, so the router runs at most seven.
+# A route that does not converge still ends with its markers written, and the later
+# stages can run on it.
 detailed_route -output_drc $build/8_route.drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 6
 
 # ANTENNAS
