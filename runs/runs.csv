@@ -43,3 +43,6 @@ bank_grt_i,pool_bank,grt,-192.8,-93363.3,-3.7,42,,8536.4
 top_cts_b,pool,cts,1.1,0.0,-144.3,,,7019.0
 top_grt_a,pool,grt,-231.8,-770.0,-253.8,0,,7082.1
 top_grt_b,pool,grt,-487.6,-14527.7,-170.3,0,,7020.3
+bank_route_i,pool_bank,route,-143.5,-56112.5,-17.3,,1080,8536.4
+bank_signoff_route,pool_bank,signoff,-143.5,-56080.0,-17.3,,1080,8536.4
+top_route_a,pool,route,,,,,15929,

@@ -3,32 +3,34 @@ Ambanja-RF
 
 Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory and tile memory share one tagged 64 KB pool of 64-byte lines, allocated on first use and backed by the next cache level. It is eight identical hardened banks (`pool_bank`, four 32x46 tag register files and eight 128x64 masked data register files each) in one row under a top level (`pool`) that holds the stations, the spill/fill arbiter, the next-level channels, the occupancy counters and an AHB-Lite register port. The kit is ASAP7 and the shader clock is 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Placed bank of the frozen RTL, run bank_place_g](runs/bank_place_g.png)
+![Routed bank, run bank_route_i](runs/bank_route_i.png)
 
-The design is **not signed off**. The RTL is frozen (see RTL freeze). The bank has been taken through placement, clock tree and global route on the frozen RTL, and its first detailed route was still in its second iteration when this README was written, so the bank's whole sign-off run was made on the globally routed layout, without wires (bank_signoff_grt). The top has been floorplanned and placed against the bank's abstract; its clock tree, routing and whole sign-off run are open (see Status).
+The design is **not signed off**. The RTL is frozen (see RTL freeze). The bank has been taken through every stage to GDS and timing views, and its whole sign-off run was made on the routed and filled layout (bank_signoff_route, verdict FAIL). The top has a clock tree and a global route against the bank's views, but its detailed route did not end, so no whole sign-off run of the top has been made (see Status).
 
 Targets and results
 -------------------
 
-The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, except where a run names an earlier RTL. The bank runs bank_cts_f and bank_grt_h and the whole run bank_signoff_grt used the flow of commit `546f35e`, except that the scan-enable buffers were renamed in the scratch session that wrote the run's final files; the placement behind them (bank_place_g) was made before the rename of `7dd788e`. The bench, coverage and mutant figures come from that RTL with the testbench of the commit that carries this README. Results after placement use ideal clocks, and every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, except where a run names an earlier RTL. The bank runs bank_place_h to bank_route_i and the whole run bank_signoff_route used the flow of commit `7c6fb35`; the top runs top_cts_b and top_grt_a used that of `868ac9e`. Commit `519249f` then changed the bank's placement repair (the `test_mode` net), so a rebuild from that commit on will differ from these runs there. The bench, coverage and mutant figures come from the bank's whole run. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -26.4 ps after the clock tree, -36.0 ps after global route | bank_cts_f, bank_grt_h |
-| shader clock at SS, top | 943 ps, setup met | +124.7 ps after placement with the banks as black boxes; the clock tree and routing are not done | top_place_c |
-| hold at SS and FF, every mode | met | bank at FF: -90.2 ps after the tree, not repaired (a repair took 16,748 buffers and left global route congested); top not measured | bank_cts_f, bank_grt_g |
+| shader clock at SS, bank | 943 ps, setup met | WNS -143.5 ps on 1,586 endpoints, routed and extracted | bank_signoff_route |
+| shader clock at SS, top | 943 ps, setup met | +1.1 ps after the tree, -231.8 ps after global route; not routed | top_cts_b, top_grt_a |
+| hold at SS and FF, every mode | met | bank -17.3 ps at FF on 495 endpoints, and -93.0 ps removal at the reset synchronizer in shift mode; top -253.8 ps after global route | bank_signoff_route, top_grt_a |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload` |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload` |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, line_buffers |
 | fills and spills, copy workload with clean victims | 500 each per kcycle | 470 fills, 500 spills (open) | bench `+test=copy` |
-| SLVT share | at most 35% at each level | bank 9.1%, top 5.3% | `make slvt-share` on bank_place_g and top_place_c |
-| bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_g |
-| bank size | planned 23,000 cells (limit 46,000) | 43,274 cells | synthesis of the frozen RTL |
-| top's own logic | planned 15,000 cells (limit 30,000) | 34,795 cells, over the limit | synthesis of the frozen RTL |
-| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.86% on an earlier RTL (own estimate, not signoff's) | bank_grid |
+| SLVT share | at most 35% at each level | bank 9.1% placed, top 6.3% after global route | `make slvt-share`, top_signoff_grt |
+| bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um; 67.1% of the core after routing | bank_place_g, bank_signoff_route |
+| bank size | planned 23,000 cells (limit 46,000) | 43,262 cells | bank_signoff_route |
+| top's own logic | planned 15,000 cells (limit 30,000) | 34,787 cells, over the limit | top_signoff_grt |
+| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top not measured | bank_signoff_route |
+| bank power at TT | none | 113.7 mW, 93.9 mW of it in the register files | bank_signoff_route |
 | coverage | 90% of lines and branches | 100% of both at both levels | signoff coverage |
 | mutants caught | 26 of 30 and 14 of 20 at each level | bank 29 and 20, top 29 and 18 | signoff mutants |
-| RC correlation, stage margins | within 5% on the 1,000 worst paths; written margins | scripts written and seen to fail on bad inputs; not yet run on a routed bank of this RTL | |
+| stage margins | written margins | 5 of 5 missed on the routed bank (`make stage-margins`) | bank_route_i |
+| RC correlation | within 5% on the 1,000 worst paths | not run on the routed bank | |
 
 RTL freeze
 ----------
@@ -82,19 +84,20 @@ Closed:
 - Specification, interface, bank and top chapters, review table with the plan's ten findings and five cases of a second review.
 - Full RTL of both levels at full size, with `LINE_BUFFERS` = 3, frozen at `62fdabe`. The bank registers its fill inputs, every 512-bit stage has a clock gate per lane pair (the S3 data stage a load enable), and the top has a skid register behind the next-level request register.
 - Reference model, testbench with 100% line and branch coverage at both levels in CI, and both protocol models.
-- Constraints by level and mode, technology setup with cell lists, synthesis, and the bank's own stages from floorplan to GDS and views; the top's stages from floorplan to placement, and scripts for its clock tree, routing, extraction and GDS.
-- The bank's first whole sign-off run, on the globally routed layout (bank_signoff_grt): lock, design, bench, coverage, size, equivalence of the final netlist with the synthesized one, the final netlist against the RTL, gate-level simulation, placement, grid, macros and DRC (on a layout without wires) pass; mutants, goals, faults, record and levels had not finished at landing.
-- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain (bank chains of 3,010 and 3,011 flops, top chains 32 to 39), SLVT share, flat timing, RC fit and correlation, stage margins.
+- Constraints by level and mode, technology setup with cell lists, synthesis, the bank's own stages from floorplan to GDS and views, and the top's stages from floorplan to GDS.
+- The bank through every stage on the frozen RTL: scan chains restitched by clock leaf after the tree, hold repaired after the tree and after global route, seven routing iterations, extraction, GDS and one timing view per corner, each in its own session (bank_route_i).
+- The bank's whole sign-off run on the routed and filled layout (bank_signoff_route). Lock, placement, grid, size, design, macros, equivalence of the final netlist with the synthesized one, the final netlist against the RTL, bench, coverage, gate-level simulation and mutants pass, and so do the checks of crossings, structure, SDC, constraints, exceptions, corners, parasitics, power and IR drop (0.68%). The two drivers on `scan_out` and the unlisted reset crossings of the earlier run are fixed.
+- The top's tree and global route against the bank's views (top_cts_b, top_grt_a). The causes of top_cts_a's misses were found: the bank trunk's depth, the `rst_n` input delay counted from the mean register clock, and an unbuffered station register that drives banks 0 and 7.
+- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On the routed bank, scan shift traced four unbroken chains of 3,010 and 3,011 flops, and the stage margins ran and failed (5 of 5 missed).
 
-Open:
+Open (each miss of the bank's run stands in signoff/pending):
 
-- Bank setup: -26.4 ps after the clock tree on the S2 steer path into the data macro's read address; -36.0 ps after global route, 0 overflow (bank_grt_h).
-- Bank hold: the tree misses by 90.2 ps at FF and is not repaired. A repair after the tree took 16,748 buffers, and global route then ended with 1,172 overflows (bank_grt_hold). The gated branches drift from the ungated ones at FF, and the 1,500 input registers need buffers in the north band among the operand pins.
-- Bank detailed route: the first pass on the frozen RTL went from 24,905 markers at the start of its second iteration to 5,238 at the start of its third, and had not ended when the work was landed. So there is no routed bank, extraction, GDS with wires or bank timing view yet, and the whole sign-off run of the bank was made on the globally routed layout (bank_signoff_grt). Its failures stand in signoff/pending.
-- The top's clock tree, routing, GDS and whole sign-off run. The first tree with the bank's early views (top_cts_a) is 763 ps deep at the top's registers, missed setup by 594.7 ps into bank pins and ran out of hold buffers on the operand inputs. No whole sign-off run of the top has been made.
-- The bank's sign-off failures besides routing: two drivers on each `scan_out` (the RTL's tie and the chain end), and 850 unlisted crossings from `rst_n` (the reset synchronizer's scheme and `test_mode` in the functional mode). See signoff/pending and bank_signoff_grt.
+- Bank setup: -143.5 ps at SS on 1,586 endpoints, into the S3 data register behind its load enable with a fan-out of 512. The register tree has long nets (one level-5 buffer drives leaves 75 um apart), so the S3 data registers' clock arrives up to 120 ps late and the port-register skew is 119.3 ps against 47.2.
+- Bank hold: -17.3 ps at FF on 495 endpoints, and -93.0 ps removal at the reset synchronizer in shift mode, where the constraints should say that `test_mode` bypasses it.
+- Bank routing: 1,080 router markers, 219 shorts and 65 DRC violations, all in the north band among the operand pins, the input registers and their hold buffers (bank_route_i).
+- Bank electrical: 237 clock-gate test enables see up to 4.1 ns of slew, because placement repair skipped the `test_mode` net under the functional case analysis. The flow is fixed (commit `519249f`), and the bank must be placed again.
+- The record check needs a whole run with `--record`.
+- The top's detailed route (top_route_a stopped at 70% of its first iteration with 15,929 markers), extraction, GDS and whole sign-off run. After global route the top misses setup by 231.8 ps on `rd_req_ready` from the outer banks to the centre, and the bank trunk's first branch went on M2, which puts the banks 20 to 106 ps late. Hold at global route is -253.8 ps and not yet repaired.
+- Flat timing needs the routed top. RC correlation on the routed bank was started at landing (see the closing figures in runs/bank_route_i if present).
 - Copy workload with clean victims reaches 470 fills per kcycle against 500 (listed in signoff/pending).
-- The top's own logic has 34,795 cells against the specification's planned 15,000 and its limit of 30,000.
-- Flat timing, RC correlation and stage margins have been run only on test inputs, because no routed bank of the frozen RTL exists yet. Stage margins also need a placement slack line in the placement log.
-- The bank's scan-enable buffers shared their names with their nets, which stopped Yosys and Verilator. `flow/bank/place.tcl` now names them apart, but no placement has been made with it yet.
-
+- The top's own logic has 34,787 cells against the specification's planned 15,000 and its limit of 30,000.
