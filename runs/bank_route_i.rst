@@ -85,4 +85,18 @@ Causes and fixes
 - ``rst_n`` has an input delay in the shift mode, and the synchronizer's clears then miss removal by 93 ps. In that mode ``test_mode`` bypasses the synchronizer, and the constraints must say so.
 - The record check needs a row in ``runs/signoff.csv``, which only a whole run with ``--record`` writes.
 
-Not done: an ECO round on the routed bank, flat timing with the top, RC correlation and stage margins on this layout, and scan shift on the final database.
+Own checks on this layout
+-------------------------
+
+.. code-block:: text
+
+   scan_shift: 4 chains, longest 3011 flops, 3267 cycles shifted
+   SCAN SHIFT PASS
+   slvt_share: SLVT 10.8% of 53484 standard cells, limit 35%
+   delay error (global route - extracted) / extracted: mean -1.64%, deviation 1.82%, largest -8.17%
+   FAIL 26 of 1000 paths differ by more than 5% between global route and extraction
+   FAIL 5 stage margins missed for pool_bank
+
+Every stage's slack lies below its written margin. The 26 paths beyond 5% in the RC correlation start at the spill head and end in the spill data register (``up_wr_data``), and the global route's delay is the lower one on them.
+
+Not done: an ECO round on the routed bank and flat timing with the top.

@@ -21,7 +21,7 @@ The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, e
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload` |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, line_buffers |
 | fills and spills, copy workload with clean victims | 500 each per kcycle | 470 fills, 500 spills (open) | bench `+test=copy` |
-| SLVT share | at most 35% at each level | bank 9.1% placed, top 6.3% after global route | `make slvt-share`, top_signoff_grt |
+| SLVT share | at most 35% at each level | bank 10.8% routed, top 6.3% after global route | `make slvt-share`, bank_route_i, top_signoff_grt |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um; 67.1% of the core after routing | bank_place_g, bank_signoff_route |
 | bank size | planned 23,000 cells (limit 46,000) | 43,262 cells | bank_signoff_route |
 | top's own logic | planned 15,000 cells (limit 30,000) | 34,787 cells, over the limit | top_signoff_grt |
@@ -30,7 +30,7 @@ The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, e
 | coverage | 90% of lines and branches | 100% of both at both levels | signoff coverage |
 | mutants caught | 26 of 30 and 14 of 20 at each level | bank 29 and 20, top 29 and 18 | signoff mutants |
 | stage margins | written margins | 5 of 5 missed on the routed bank (`make stage-margins`) | bank_route_i |
-| RC correlation | within 5% on the 1,000 worst paths | not run on the routed bank | |
+| RC correlation | within 5% on the 1,000 worst paths | 26 of 1,000 beyond 5% (largest -8.17%, mean -1.64%) between global route and extraction (`make rc-correlation`) | bank_route_i |
 
 RTL freeze
 ----------
@@ -88,7 +88,7 @@ Closed:
 - The bank through every stage on the frozen RTL: scan chains restitched by clock leaf after the tree, hold repaired after the tree and after global route, seven routing iterations, extraction, GDS and one timing view per corner, each in its own session (bank_route_i).
 - The bank's whole sign-off run on the routed and filled layout (bank_signoff_route). Lock, placement, grid, size, design, macros, equivalence of the final netlist with the synthesized one, the final netlist against the RTL, bench, coverage, gate-level simulation and mutants pass, and so do the checks of crossings, structure, SDC, constraints, exceptions, corners, parasitics, power and IR drop (0.68%). The two drivers on `scan_out` and the unlisted reset crossings of the earlier run are fixed.
 - The top's tree and global route against the bank's views (top_cts_b, top_grt_a). The causes of top_cts_a's misses were found: the bank trunk's depth, the `rst_n` input delay counted from the mean register clock, and an unbuffered station register that drives banks 0 and 7.
-- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On the routed bank, scan shift traced four unbroken chains of 3,010 and 3,011 flops, and the stage margins ran and failed (5 of 5 missed).
+- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On the routed bank, scan shift passes through its four chains of 3,010 and 3,011 flops (3,267 cycles), the SLVT share is 10.8%, and the stage margins and RC correlation ran and failed (see Open).
 
 Open (each miss of the bank's run stands in signoff/pending):
 
@@ -98,6 +98,6 @@ Open (each miss of the bank's run stands in signoff/pending):
 - Bank electrical: 237 clock-gate test enables see up to 4.1 ns of slew, because placement repair skipped the `test_mode` net under the functional case analysis. The flow is fixed (commit `519249f`), and the bank must be placed again.
 - The record check needs a whole run with `--record`.
 - The top's detailed route (top_route_a stopped at 70% of its first iteration with 15,929 markers), extraction, GDS and whole sign-off run. After global route the top misses setup by 231.8 ps on `rd_req_ready` from the outer banks to the centre, and the bank trunk's first branch went on M2, which puts the banks 20 to 106 ps late. Hold at global route is -253.8 ps and not yet repaired.
-- Flat timing needs the routed top. RC correlation on the routed bank was started at landing (see the closing figures in runs/bank_route_i if present).
+- Flat timing needs the routed top. RC correlation on the routed bank fails: 26 of its 1,000 worst paths differ by more than 5% between global route and extraction, the global route's delay up to 8.17% lower, on paths from the spill head into the spill data register (`up_wr_data`). The stage margins fail too, since every stage's slack lies below its written margin.
 - Copy workload with clean victims reaches 470 fills per kcycle against 500 (listed in signoff/pending).
 - The top's own logic has 34,787 cells against the specification's planned 15,000 and its limit of 30,000.
