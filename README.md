@@ -10,7 +10,7 @@ The design is **not signed off**. The RTL is frozen (see RTL freeze). The bank h
 Targets and results
 -------------------
 
-The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, except where a run names an earlier RTL. The bank runs bank_place_h to bank_route_i and the whole run bank_signoff_route used the flow of commit `7c6fb35`; the top runs top_cts_b and top_grt_a used that of `868ac9e`. Commit `519249f` then changed the bank's placement repair (the `test_mode` net), so a rebuild from that commit on will differ from these runs there. The bench, coverage and mutant figures come from the bank's whole run. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+The figures come from the RTL of commit `62fdabe`, which the RTL freeze names, except where a run names an earlier RTL. The bank runs bank_place_h to bank_route_i and the whole run bank_signoff_route used the flow of commit `7c6fb35`; the top runs top_cts_b and top_grt_a used that of `868ac9e`. Commit `519249f` then changed the bank's placement repair (the `test_mode` net), so a rebuild from that commit on will differ from these runs there. The bank's bench, coverage and mutant figures come from its whole run, and the top's from `make ci` on a clean clone of commit `519249f`. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
