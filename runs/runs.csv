@@ -58,3 +58,6 @@ top_route_b,pool,route,,,,,8555,
 bank_route_j,pool_bank,route,-129.8,-122101.7,-18.7,,5437,8681.1
 bank_eco_j,pool_bank,eco,-40.1,-446.4,0.0,,,8702.1
 bank_signoff_j,pool_bank,signoff,-129.8,-122101.7,-18.7,,5412,8681.1
+bank_cts_k,pool_bank,cts,-21.9,-1343.9,7.0,,,8244.0
+bank_grt_k,pool_bank,grt,-49.9,-7834.4,-2.9,0,,8304.0
+bank_grt_l,pool_bank,grt,-760.3,-6783160.2,-1115.0,0,,8244.0

@@ -30,14 +30,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc mean_arrival {pins side} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 set register_clocks {}
 foreach pin [all_registers -clock_pins] {
   if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -184,7 +176,7 @@ repair_timing -setup -repair_tns 0 -max_passes 20 -skip_gate_cloning -skip_last_
 # tree and the gated branches part at the root, so every path between them pays the
 # derate of both branches (about 22 ps at FF). The margin covers part of what the global
 # route's clock wires add, and the global-route stage repairs again.
-repair_timing -hold -hold_margin 10 -skip_gate_cloning
+repair_hold -hold_margin 10 -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_connect

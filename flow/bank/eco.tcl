@@ -94,7 +94,7 @@ puts "eco: $buffered input ports buffered"
 # cells of the setup repair take hold margin (-17.3 ps became -20.7 ps when hold came
 # first, bank_eco).
 repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10
-repair_timing -hold -skip_gate_cloning
+repair_hold -skip_gate_cloning
 report_stage "eco after repair"
 
 # LEGALIZE

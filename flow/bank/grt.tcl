@@ -31,7 +31,7 @@ report_stage "grt before repair"
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 20 -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -skip_gate_cloning
+repair_hold -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_grt.repair.congestion.rpt -allow_congestion

@@ -107,6 +107,31 @@ proc read_corners {corners} {
   }
 }
 
+# Hold repair with the delay cells of flow/cells/hold_delay.txt, which every other
+# repair leaves alone. The resizer picks the buffer with the most hold delay per area, so
+# with these free it takes HB4xp67. Buffer pruning is off meanwhile, since it keeps only a
+# few drive strengths and could drop the delay cells again.
+proc repair_hold {args} {
+  set cells [get_lib_cells [cell_list hold_delay]]
+  if {![llength $cells]} {
+    error "repair_hold: no library cell matches flow/cells/hold_delay.txt"
+  }
+  unset_dont_use $cells
+  set_opt_config -disable_buffer_pruning true
+  repair_timing -hold {*}$args
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $cells
+}
+
+# Mean clock arrival at a list of pins, max (slow) or min (fast)
+proc mean_arrival {pins side} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc macro_insts {} {
   global macro_masters
   set found {}
