@@ -1,10 +1,14 @@
 include = "signoff/pool_bank.limits.toml"
 design = "designs/pool_bank.json"
 
+# A trial layout is judged with -D bank=...
+[vars]
+bank = "build/bank"
+
 [files]
-synth = "build/bank/1_synth.v"
-odb = "build/bank/final.odb"
-gds = "build/bank/final.gds"
+synth = "$bank/1_synth.v"
+odb = "$bank/final.odb"
+gds = "$bank/final.gds"
 
 # PORT BUDGETS
 # The operand ports reach the top's north edge directly, so they keep the top's 380 ps budget.
