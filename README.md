@@ -94,7 +94,7 @@ Closed:
 
 Open (each miss of the bank's run stands in signoff/pending):
 
-- Bank routing: 5,437 router markers after seven iterations, all in the north band above y = 122.8 um, under the operand pins (bank_route_j; 1,080 in bank_route_i). The band holds 4,032 of the bank's hold buffers, which give the operand inputs their hold delay right beside the pins. The fix proposed for the next pass is to clock the input registers from an early tap, or to keep the hold buffers out of the band.
+- Bank routing: 5,437 router markers after seven iterations, all in the north band above y = 122.8 um, under the operand pins (bank_route_j; 1,080 in bank_route_i). The band holds 4,032 of the bank's hold buffers, which give the operand inputs their hold delay right beside the pins. Hold repair now takes the kit's HB4xp67 delay cells (commit `d2332ae`): on the same placement the global route had 0 overflow instead of 111, 3,931 hold buffers instead of 10,469 (1,538 in the band instead of 4,032), setup -49.9 ps instead of -95.5 ps and hold -2.9 ps (bank_grt_k). Its detailed route has not yet been signed off.
 - Bank setup: -129.8 ps at SS on 6,585 endpoints, from the fill-entry select, whose buffered fan-out reaches the S2 data registers of every lane, and from the tag bypass into the register files' address (bank_signoff_j). An ECO trial on this route repaired it to -40.1 ps and hold to 0.0 ps by resizing 412 cells and adding 216 buffers (bank_eco_j); its route had not been signed off, so the final stage still reads the route.
 - Bank hold: -18.7 ps at FF on 181 endpoints, and -15.6 ps at SS on 13.
 - Bank electrical: 79 pins over the slew limit at SS, the worst the reset synchronizer's set pins (539 ps against 320); `rst_n` meets logic without a buffer.
