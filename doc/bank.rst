@@ -365,8 +365,9 @@ The register tree and the gated branches part at the clock port, so a hold path 
 
 - After the tree, each chain is stitched again with the flops of each clock leaf in a row (``flow/bank/scan_order.tcl``). Shift steps inside a leaf share their whole clock path.
 - Hold is repaired after the tree with a 10 ps margin at FF and again after global route with the router's parasitics. The inputs need most of the rest, since their minimum delay is zero at the mean register clock.
+- Hold repair takes the kit's delay cells (``flow/cells/hold_delay.txt``), which every other repair leaves alone. HB4xp67 gives about 30 ps at FF where BUFx2 gives 12, so an operand input that needs about 50 ps takes two cells instead of four or five.
 
-The run record bank_hold gives the figures of runs bank_cts_g and bank_grt_i.
+The run record bank_hold gives the figures of runs bank_cts_g and bank_grt_i, and bank_grt_k those of the delay cells: 3,931 hold buffers instead of 10,469 on the same placement, and no overflow at global route instead of 111.
 
 Size
 ----
