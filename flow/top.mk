@@ -36,6 +36,7 @@ TOP_ENV = \
   TOP_FAST_LIBS="$(call top_libs,FF)" \
   TOP_TAP_CELL=$(firstword $(call CELL_LIST,tap)) \
   TOP_DONT_USE="$(call CELL_LIST,dont_use)" \
+  TOP_HOLD_CELLS="$(call CELL_LIST,hold_delay)" \
   TOP_FILL_CELLS="$(foreach vt,$(TOP_VTS),$(patsubst %_L,%_$(vt),$(call CELL_LIST,fill)))" \
   BANK_LEF=$(BANK_LEF) \
   BANK_LIB=$(BANK_LIB) \
@@ -94,7 +95,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
 TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl constraints/pool.func.sdc
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)

@@ -285,7 +285,17 @@ proc repair_hold {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
   set_false_path -hold -from $straight
+  # The kit's HB delay cells are barred by dont_use.txt from every other repair and are
+  # freed here only, as in the bank, where they cut the hold buffers from 10,469 to 3,931.
+  set delay_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+  if {![llength $delay_cells]} {
+    error "repair_hold: no library cell matches flow/cells/hold_delay.txt"
+  }
+  unset_dont_use $delay_cells
+  set_opt_config -disable_buffer_pruning true
   repair_timing -hold -skip_gate_cloning -max_buffer_percent 40
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $delay_cells
   unset_path_exceptions -hold -from $straight
   set_case_analysis 0 [get_ports scan_en]
 }
