@@ -224,6 +224,20 @@ set tap_cell [lindex [cell_list tap] 0]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
+# TIE CELLS
+# Synthesis leaves one TIEHI for the reset synchronizer's set pins and the tag register
+# files' 184 write-mask pins. Its one net crossed the bank, and the synchronizer's SETN
+# saw 538.6 ps of slew at SS against 320 (bank_signoff_j). Each load gets a tie cell of
+# its own, which placement puts beside it.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set tie_cell [get_lib_cells [file dirname $tie]]
+  if {![llength $tie_cell]} {
+    error "tie cell [file dirname $tie] is not in the libraries"
+  }
+  set library [get_name [get_property [lindex $tie_cell 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$tie
+}
+
 # UTILIZATION
 set placed_area 0.0
 foreach inst [$block getInsts] {
