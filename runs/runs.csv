@@ -61,3 +61,10 @@ bank_signoff_j,pool_bank,signoff,-129.8,-122101.7,-18.7,,5412,8681.1
 bank_cts_k,pool_bank,cts,-21.9,-1343.9,7.0,,,8244.0
 bank_grt_k,pool_bank,grt,-49.9,-7834.4,-2.9,0,,8304.0
 bank_grt_l,pool_bank,grt,-760.3,-6783160.2,-1115.0,0,,8244.0
+bank_place_m,pool_bank,place,-73.7,-43700.9,-7.4,,,7367.8
+bank_cts_m,pool_bank,cts,-23.5,-2841.2,6.4,,,8229.6
+bank_grt_m,pool_bank,grt,-88.8,-90278.4,0.0,0,,8254.0
+bank_route_m,pool_bank,route,-138.6,-104934.5,-5.0,,16,8254.0
+bank_signoff_m,pool_bank,signoff,-138.6,-104934.5,-4.2,,4,8254.0
+top_cts_e,pool,cts,-11.6,-28.6,-20.8,,,6749.8
+top_grt_e,pool,grt,-110.4,-327.7,-148.3,0,,6820.7

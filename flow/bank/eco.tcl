@@ -61,7 +61,9 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # A buffer at each switching input that still meets logic directly. Sign-off wants one at
-# every port, and the bank's other inputs already have theirs from placement repair.
+# every port, and the bank's other inputs already have theirs from placement repair or,
+# since hold repair takes the kit's delay cells, a delay cell (HB*) of the hold repair. When
+# only BUF* counted, 902 of the inputs were buffered again (bank_eco_m, first try).
 set buffered 0
 foreach port [get_ports -filter "direction == input"] {
   set name [get_name $port]
@@ -75,7 +77,8 @@ foreach port [get_ports -filter "direction == input"] {
   set loads [$net getITerms]
   set direct 0
   foreach iterm $loads {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength $loads] > 1} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master]) || [llength $loads] > 1} {
       set direct 1
     }
   }
