@@ -354,6 +354,8 @@ A free entry of the replay queue at the tail takes the S2 data of every write in
 
 The bank has its own ``reset_sync`` on ``rst_n``. Functional registers (valid bits, pointers, flags, the filter, readies) take its output as a synchronous reset. Datapath registers (addresses, tags, data, lane-valid bits) have none.
 
+The reset synchronizer's set pins and the tag register files' write masks are tied high. Each of these loads gets a tie cell of its own in the floorplan, placed beside it; with one tie cell for all 186 pins, its net crossed the bank and the synchronizer's set pins saw 538.6 ps of slew at SS (bank_signoff_j).
+
 The scan ports are in the RTL so that the bank's LEF and RTL agree. ``scan_out`` is tied low there. Flops are swapped for scan flops and stitched into four chains after synthesis, and the stitching removes the tie and its port buffer. ``test_mode`` is held low in the functional mode, where ``rst_n`` reaches only the synchronizer's clears.
 
 Clock tree and hold

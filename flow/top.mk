@@ -110,6 +110,13 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_route.odb flow/top/final.tcl $(TOP_CORNER
 
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb
 
+# The whole die: the banks in grey, the top's cells in blue, taps in green and the router's
+# markers in red, drawn by the bank's picture script.
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/bank/image.py
+	QT_QPA_PLATFORM=offscreen BANK_BUILD=$(TOP_BUILD) IMAGE_STAGE=final IMAGE_DEF=$(TOP_BUILD)/final.def \
+	  IMAGE_LEFS=$(BANK_LEF) IMAGE_MACROS=pool_bank IMAGE_MARKERS=$(TOP_BUILD)/reports/8_route_drc.rpt \
+	  IMAGE_OUT=$@ IMAGE_SIZE=1400x240 PLATFORM_DIR=$(PLATFORM_COPY) klayout -zz -r flow/bank/image.py
+
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/stream.py $(filter-out none,$(BANK_GDS))
 	@echo "top: stream -> $(TOP_BUILD)/stream.log"
 	@TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) BANK_LEF=$(BANK_LEF) BANK_GDS=$(BANK_GDS) \
@@ -128,7 +135,7 @@ top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
-top-image: $(TOP_BUILD)/reports/final.png
+top-image: $(TOP_BUILD)/reports/final.png $(TOP_BUILD)/final.png
 
 top-early: $(TOP_BUILD)/5_place.odb
 	signoff run signoff/pool.toml --early $(TOP_BUILD)/5_place.odb -j $(TOP_THREADS)

@@ -5,7 +5,7 @@ This pass rebuilt the bank from the frozen RTL (commit ``62fdabe``) through ever
 
 .. image:: bank_route_m.png
 
-The picture shows the cells in blue, the register files in white and the router's 16 markers in red.
+The picture shows the cells in blue, the register files in grey, the taps in green and the router's 16 markers in red.
 
 Tie cells
 ---------

@@ -68,3 +68,4 @@ bank_route_m,pool_bank,route,-138.6,-104934.5,-5.0,,16,8254.0
 bank_signoff_m,pool_bank,signoff,-138.6,-104934.5,-4.2,,4,8254.0
 top_cts_e,pool,cts,-11.6,-28.6,-20.8,,,6749.8
 top_grt_e,pool,grt,-110.4,-327.7,-148.3,0,,6820.7
+bank_eco_m,pool_bank,eco,-12.2,-32.6,0.0,,,8262.2

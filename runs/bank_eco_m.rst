@@ -1,0 +1,33 @@
+Bank ECO on the route of bank_route_m (bank_eco_m)
+==================================================
+
+Two runs of ``flow/bank/eco.tcl`` on the routed database of bank_route_m, in its own build folder, on 8 threads with the router's pinned 10, beside the top's router. Both failed in the detailed route, so the final stage still reads the route and nothing of this stage is in sign-off.
+
+Repair
+------
+
+.. code-block:: text
+
+   eco before repair: setup WNS -138.6 ps, TNS -104934.5 ps, hold WNS -5.0 ps, cell area 8254.0 um2
+   repair_design: 11 buffers in 10 nets
+   port buffers: 6 inputs
+   setup repair: 556 cells resized (114 up, 442 by threshold)
+   hold repair: 14 endpoints, 14 buffers
+   eco after repair: setup WNS -12.2 ps, TNS -32.6 ps, hold WNS 0.0 ps, cell area 8262.2 um2
+   legalization: 47,881 unchanged cells locked; 492 cells new, moved or changed; 1,270 nets to route again
+
+As in bank_eco_j, the setup figures are those that the repair sees: extracted wires on the nets it did not touch, none on the nets it changed.
+
+The first run buffered 902 inputs, since the stage took only BUF cells as port buffers and most inputs now meet a delay cell of the hold repair first; sign-off counts those as buffers and lists five inputs without one. The stage now counts the HB delay cells too (commit ``36e6199``) and buffered six inputs in the second run.
+
+Failures
+--------
+
+- First run: the operating system stopped the router for memory (22.5 GB) while the bank's sign-off run and the top's router ran beside it.
+- Second run: the router reported 9,573 nets whose guides do not reach a pin ("pin not visited"), ``u_ports.u_write_gate.gated_clk`` and ``scan_out[3]`` among them, and ended with ``checkConnectivity break, net scan_out[3]`` and a segmentation fault. The stage destroys the wires of the changed nets only after ``global_route -end_incremental``, and found none left to destroy (0 of 1,270). The order that is known to work destroys them between the edits and ``-end_incremental``, so that the incremental global route gives each changed net new guides. That order has not been tried.
+
+What it decided
+---------------
+
+- The ECO stays out of the chain to the final stage; bank_signoff_m stands for the bank.
+- The next trial destroys the changed nets' wires before ``global_route -end_incremental`` and runs with the machine's memory to itself.
