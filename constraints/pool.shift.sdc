@@ -51,6 +51,17 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# RESET
+# test_mode is held high here, so the reset synchronizer's output is deselected and rst_n
+# reaches the registers as data, under the port budget above. It still clears the
+# synchronizer's two stages, whose outputs no register reads in this mode. Those clears
+# keep a bound of one shift period, counted without clock latency, and have no removal
+# (hold) relation to clk; the functional mode times the synchronizer as a crossing. The
+# bank's shift constraints do the same for its own synchronizer.
+set reset_clears [get_pins {u_reset.stage*/RESETN}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+set_false_path -hold -from [get_ports rst_n] -to $reset_clears
+
 # CLOCK CROSSINGS
 # The paths between clk and hclk are the AHB bridge's handshake and held
 # data, as in the functional mode, and keep the same bound here. Hold is

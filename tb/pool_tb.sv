@@ -20,7 +20,12 @@ module pool_tb;
   real    clk_period_ns = 0.943;
   logic   clk = 0;
   logic   hclk = 0;
-  logic   rst_n = 0;
+  // rst_n starts high and start_up drives it low at time 0, so that the reset is an event:
+  // a flop with an asynchronous clear is then cleared before the first clock edge, as in
+  // silicon, where the clear acts on the level. Started low, the clear waited for the first
+  // edge, and an assertion sampled at that edge saw random start values (gate-level runs of
+  // the top, seed 3).
+  logic   rst_n = 1;
   logic   hresetn = 0;
   longint cycle = 0;
 

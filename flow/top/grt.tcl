@@ -23,7 +23,12 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7
 # Hold is not repaired here. On global-route parasitics the repair of 2,700 endpoints had
 # not ended after an hour, and on placement estimates it finds almost nothing, since the
 # tree stage has repaired those. What is left shows in the report at the end.
+# The test inputs are freed for repair_design, as in placement: the tree stage clones
+# clock gates, and the clones' test enables were left on an unbuffered net (892 ps of
+# slew at SS at clone_1_g_bank[6].u_station.u_fill_gate.u_icg/SE, top_route_e).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
