@@ -69,3 +69,5 @@ bank_signoff_m,pool_bank,signoff,-138.6,-104934.5,-4.2,,4,8254.0
 top_cts_e,pool,cts,-11.6,-28.6,-20.8,,,6749.8
 top_grt_e,pool,grt,-110.4,-327.7,-148.3,0,,6820.7
 bank_eco_m,pool_bank,eco,-12.2,-32.6,0.0,,,8262.2
+bank_cts_n,pool_bank,cts,-15.5,-708.0,6.5,,,8178.1
+bank_grt_n,pool_bank,grt,-58.9,-36327.8,0.0,0,,8208.2

@@ -42,9 +42,16 @@ The trunk to the banks is slower routed than estimated. At FF it reaches the ban
 Whole sign-off run without drc
 ------------------------------
 
-``signoff run signoff/pool.toml --only`` every check but drc, ``-j 6 --out build/signoff/pool --record``, on the final database and GDS of this pass. drc was left out for its time: the die has 2,034 windows of 10 um, of which the deck runs a fifth, and the bank's run took about 3.8 minutes a window on one thread.
+``signoff run signoff/pool.toml --only`` every check but drc, ``-j 6 --out build/signoff/pool --record``, on the final database and GDS of this pass, 61 minutes (the clock audits of each mode took most of it). drc was left out for its time: the die has 2,034 windows of 10 um, of which the deck runs a fifth, and the bank's run took about 3.8 minutes a window for each worker.
 
 .. code-block:: text
+
+   PASS  lock, size, placement, grid, structure, crossings, design, equiv, parasitics, corners, coverage,
+         bench, power, rtl, mutants, exceptions, constrained, sdc
+   FAIL  macros, electrical, lvs, ir, gatesim, clocks
+   OPEN  slack, routing, levels, goals
+   N/A   frozen, rebuilt, antenna, faults, record; drc not run
+   SIGNOFF FAIL pool
 
    macros      fail: the layout was made with the bank's abstract after placement, whose obstructions
                span x = 1.08 to 128.95 um; the final abstract's span 0.133 to 129.881 um
@@ -57,6 +64,17 @@ Whole sign-off run without drc
                enable); hold -130.4 ps at SS, -124.3 ps at FF on 7,192 endpoints, the worst wr_req_data[570]
                straight into g_bank[1].u_bank/wr_req_data[58]; removal -107.6 ps in shift mode, rst_n into
                the reset synchronizer's clears
+   clocks      fail: clock-pin slew 182.7 ps at TT against 60 on 94 of 10,233 pins (a station register of
+               bank 4); port-register skew 68.2 ps at SS against 47.2 on 1 of 650 (g_bank[2].u_station.centre_inc[6])
+   ir          fail: static drop 6.32% on VDD and 6.23% on VSS against 2%, in the banks (44.2 mV at g_bank[1])
+   gatesim     fail: all 20 runs stop at time 0 on an assertion of bank_misses.sv (line 474): the bench started
+               rst_n low, so the asynchronous clears waited for the first clock edge, and the assertion sampled
+               random start values there. The bench now starts rst_n high and drives it low at time 0; with that,
+               gatesim passed 20 of 20 on this layout (--only gatesim)
+   routing     open: 50 router markers, in 7 rules (M5 spacing to VSS at the south-edge pins)
+   levels      open: the bank has not passed its own whole run (bank_signoff_m)
+   goals       open: 470 of 500 fills per kcycle in the copy workload
+   power       906.6 mW at TT (eight banks and the top)
 
 What it decided
 ---------------
