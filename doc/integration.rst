@@ -116,7 +116,7 @@ The operand slices hold 1,141 pins per bank (9,128 in all) at every other M5 tra
 Hand-off views
 --------------
 
-The project builds every view from its own checkout and the installed tools. None has been built yet, because no level has been routed.
+The project builds every view from its own checkout and the installed tools. Both levels have now been routed (bank_route_m, top_route_f): ``make bank`` writes the bank's GDS, abstract LEF, netlist, SPEF and one Liberty view per corner, and ``make top-gds`` the top's GDS, netlist and SPEF. The top's own LEF and Liberty views have no flow step yet, and no view is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +168,10 @@ These figures need the routed levels and are to be measured.
      - to be measured
    * - power at the hit workload
      - macros 186 mW, cells from the workload's activity
-     - to be measured
+     - 906.7 mW at TT for the pool with its eight banks, 112.8 mW of it in each bank (top_signoff_f, bank_signoff_m)
    * - static IR drop at sign-off, per rail
      - at most 3% (1% in a bank, 2% in the top's grid)
-     - to be measured. The bank's own estimate is 0.73% on VDD and 0.86% on VSS (run bank_grid), and the top's grid has not been estimated.
+     - 6.32% on VDD and 6.23% on VSS with ideal supplies at the top's M9 pins (top_signoff_f), inside the banks, against the bank's own 0.68% (bank_signoff_m); open
    * - ``scan_en`` settling time on the routed top
      - set by the tester
      - to be measured, 8.8 ns in an earlier placement

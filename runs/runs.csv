@@ -68,6 +68,12 @@ bank_route_m,pool_bank,route,-138.6,-104934.5,-5.0,,16,8254.0
 bank_signoff_m,pool_bank,signoff,-138.6,-104934.5,-4.2,,4,8254.0
 top_cts_e,pool,cts,-11.6,-28.6,-20.8,,,6749.8
 top_grt_e,pool,grt,-110.4,-327.7,-148.3,0,,6820.7
+top_route_e,pool,route,-67.9,-1983.3,-147.0,,50,6820.7
+top_signoff_e,pool,signoff,-67.9,-1994.0,-130.4,,50,6820.7
 bank_eco_m,pool_bank,eco,-12.2,-32.6,0.0,,,8262.2
 bank_cts_n,pool_bank,cts,-15.5,-708.0,6.5,,,8178.1
 bank_grt_n,pool_bank,grt,-58.9,-36327.8,0.0,0,,8208.2
+top_cts_f,pool,cts,-152.6,-277.2,-29.2,,,6829.4
+top_grt_f,pool,grt,-317.0,-499.3,-222.2,0,,6875.7
+top_route_f,pool,route,-37.3,-872.7,-176.9,,55,6875.7
+top_signoff_f,pool,signoff,-29.3,-835.4,-142.8,,55,6875.7

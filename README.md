@@ -3,34 +3,36 @@ Ambanja-RF
 
 Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory and tile memory share one tagged 64 KB pool of 64-byte lines, allocated on first use and backed by the next cache level. It is eight identical hardened banks (`pool_bank`, four 32x46 tag register files and eight 128x64 masked data register files each) in one row under a top level (`pool`) that holds the stations, the spill/fill arbiter, the next-level channels, the occupancy counters and an AHB-Lite register port. The kit is ASAP7 and the shader clock is 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Routed bank with its router markers in red, run bank_route_j](runs/bank_route_j.png)
+![Routed bank with its router markers in red, run bank_route_m](runs/bank_route_m.png)
 
-The design is **not signed off**. The RTL is frozen (see RTL freeze). The bank was rebuilt from its RTL through every stage to GDS and timing views (bank_route_j), and its whole sign-off run was made on that routed and filled layout (bank_signoff_j, verdict FAIL). The top was rebuilt through global route against the bank's early views (top_grt_c); its detailed route was stopped in its second iteration (top_route_b), so no whole sign-off run of the top has been made (see Status).
+![Routed top with the eight banks in grey, run top_route_f](runs/top_route_f.png)
+
+The design is **not signed off**. The RTL is frozen (see RTL freeze). On a new machine both levels were rebuilt from the RTL through every stage to GDS. The bank's whole sign-off run on its routed and filled layout (bank_signoff_m) fails on slack, clocks, electrical, routing and LVS; its DRC deck found nothing on its windows. The top was routed for the first time (top_route_e) and then built again on the bank's final abstract and views (top_route_f); its sign-off run (top_signoff_f) fails: 20 checks pass, and IR drop, DRC, LVS, clocks, electrical, routing, slack, levels and the copy-workload goal stay open with their rows in signoff/pending (see Status).
 
 Targets and results
 -------------------
 
-The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_place_j to bank_route_j and the whole run bank_signoff_j used the flow of commit `b386648`, and so did the top runs top_place_d to top_route_b. Figures of earlier runs name their run; those runs used earlier flows (see their records). The bank's bench, coverage and mutant figures come from its whole run, and the top's from `make ci` on a clean clone of commit `8e4842f`. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_place_m to bank_route_m and the whole run bank_signoff_m used the flow of commit `646a925`. The top run top_route_e used the flow of commit `b0cee45` and top_route_f that of commit `7455a00`. Figures of earlier runs name their run; those runs used earlier flows (see their records). Bench, coverage and mutant figures come from the whole runs bank_signoff_m and top_signoff_f. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -129.8 ps on 6,585 endpoints, routed and extracted; -40.1 ps after an ECO's repair, before its route | bank_signoff_j, bank_eco_j |
-| shader clock at SS, top | 943 ps, setup met | -2.0 ps after the tree, -133.6 ps after global route; not routed | top_cts_d, top_grt_c |
-| hold at SS and FF, every mode | met | bank -18.7 ps at FF on 181 endpoints (182 in shift mode) and -15.6 ps at SS on 13; top -165.2 ps after global route, not yet repaired there | bank_signoff_j, top_grt_c |
+| shader clock at SS, bank | 943 ps, setup met | WNS -138.6 ps on 1,650 endpoints, routed and extracted; -12.2 ps after an ECO's repair, whose route failed | bank_signoff_m, bank_eco_m |
+| shader clock at SS, top | 943 ps, setup met | WNS -29.3 ps on 96 endpoints, routed and extracted | top_signoff_f |
+| hold at SS and FF, every mode | met | bank -4.2 ps at FF on 9 endpoints (10 in shift mode); top -139.7 ps at SS and -138.6 ps at FF on up to 8,845 endpoints, at bank inputs fed straight from the top's ports | bank_signoff_m, top_signoff_f |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload` |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload` |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, line_buffers |
 | fills and spills, copy workload with clean victims | 500 each per kcycle | 470 fills, 500 spills (open) | bench `+test=copy` |
-| SLVT share | at most 35% at each level | bank 10.2% routed, top 7.1% after global route | `make slvt-share`, bank_route_j, top_grt_c |
-| bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_g |
-| bank size | planned 23,000 cells (limit 46,000) | 43,262 cells synthesized; 55,349 standard cells after routing, with the tree, the hold and port buffers, before fill | bank_signoff_j, bank_route_j |
-| top's own logic | planned 15,000 cells (limit 30,000) | 43,887 standard cells after global route, over the limit; 34,787 in top_signoff_grt | top_grt_c |
-| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top not measured | bank_signoff_j |
-| bank power at TT | none | 114.1 mW, 93.9 mW of it in the register files | bank_signoff_j |
-| coverage | 90% of lines and branches | 100% of both at both levels | bank_signoff_j, `make ci` |
-| mutants caught | 26 of 30 and 14 of 20 at each level | bank 29 and 20, top 29 and 18 | bank_signoff_j, `make ci` |
-| stage margins | written margins | 5 of 5 missed on the routed bank (`make stage-margins`) | bank_route_j |
-| RC correlation | within 5% on the 1,000 worst paths | 277 of 1,000 beyond 5% between global route and extraction (largest +8.06%, mean +2.46%; `make rc-correlation`) | bank_route_j |
+| SLVT share | at most 35% at each level | bank 10.3% routed, top 6.9% routed | `make slvt-share`, bank_route_m, top_route_f |
+| bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
+| bank size | planned 23,000 cells (limit 46,000) | 43,262 cells synthesized; 48,342 standard cells after routing, with the tree, the hold, tie and port cells, before fill | bank_signoff_m, bank_route_m |
+| top's own logic | planned 15,000 cells (limit 30,000) | 34,787 cells synthesized; 42,666 standard cells after routing, over the limit | top_signoff_f, top_route_f |
+| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 6.32% on VDD (44.2 mV) and 6.23% on VSS, inside the banks | bank_signoff_m, top_signoff_f |
+| power at TT | none | bank 112.8 mW; top with its eight banks 906.7 mW | bank_signoff_m, top_signoff_f |
+| coverage | 90% of lines and branches | 100% of both at both levels | bank_signoff_m, top_signoff_f |
+| mutants caught | 26 of 30 and 14 of 20 at each level | bank 29 and 20, top 29 and 18 | bank_signoff_m, top_signoff_f |
+| stage margins | written margins | 5 of 5 missed on the routed bank (`make stage-margins`) | bank_route_m |
+| RC correlation | within 5% on the 1,000 worst paths | 18 of 1,000 beyond 5% between global route and extraction (global route faster by 2.75% on average, at most 6.86%; `make rc-correlation`) | bank_route_m |
 
 RTL freeze
 ----------
@@ -55,7 +57,7 @@ It runs `signoff run --only lock,design,bench,coverage` and the mutants at both 
 
 `make signoff` builds every level from a clean checkout: the bank to GDS and its views (`make bank`), its whole sign-off run, the top to GDS (`make top-gds`), the top's whole sign-off run, and our own checks: the four-state simulation (`scripts/four_state.sh`), scan shift through every chain (`make scan-shift-bank scan-shift-top`), SLVT share (`make slvt-share`), flat timing across the hierarchy (`make flat-timing`), RC correlation (`make rc-correlation`) and stage margins (`make stage-margins`). Each step runs even when an earlier one fails.
 
-Other targets: `make bench`, `make mutants`, `make model` (the protocol models, outside CI; needs the Debian package rumur), `make bank-place`, `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco` (the ECO stage on the routed bank, outside the chain to the final stage), `make bank-count` (cells at two and three line buffers), `make bank-abstract` and `make bank-early-views` (a bank abstract after placement and timing views after global route, so that the top can start early), `make top-place`, `make top-cts`, `make top-grt`, `make top-route`.
+Other targets: `make bench`, `make mutants`, `make model` (the protocol models, outside CI; needs the Debian package rumur), `make bank-place`, `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco` (the ECO stage on the routed bank, outside the chain to the final stage), `make bank-count` (cells at two and three line buffers), `make bank-abstract` and `make bank-early-views` (a bank abstract after placement and timing views after global route, so that the top can start early), `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-image` (the routed top's pictures).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (synthesis only; the later stages are our own Tcl), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and its Python module, and rumur for the models. The technology setup is generated at build time from the installed ASAP7 kit (`flow/platform.sh`) and only removes cells or tightens rules.
 
@@ -73,7 +75,7 @@ Repository
 | flow/ | technology setup, cell lists, synthesis settings and our own Tcl stages by level |
 | scripts/ | our own checks: floorplan and scan targets, four-state simulation, scan shift, SLVT share, flat timing, RC fit and correlation, stage margins |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| runs/ | the runs table, run records and layout pictures; signoff.csv is written by `signoff run --record` (the bank's figures of bank_signoff_j) |
+| runs/ | the runs table, run records and layout pictures; signoff.csv is written by `signoff run --record` (the figures of bank_signoff_m and top_signoff_f) |
 | tests/cases/ | testbenches of our own checks |
 
 Status
@@ -83,24 +85,27 @@ Closed:
 
 - Specification, interface, bank and top chapters, review table with the plan's ten findings and five cases of a second review.
 - Full RTL of both levels at full size, with `LINE_BUFFERS` = 3, frozen at `62fdabe`. The bank registers its fill inputs, every 512-bit stage has a clock gate per lane pair (the S3 data stage a load enable), and the top has a skid register behind the next-level request register.
-- Reference model, testbench with 100% line and branch coverage at both levels in CI, and both protocol models.
-- Constraints by level and mode, technology setup with cell lists, synthesis, the bank's own stages from floorplan to GDS and views, an ECO stage for the routed bank (`make bank-eco`, not yet in the chain to the final stage), and the top's stages from floorplan to GDS.
-- The bank rebuilt from its RTL through every stage (bank_route_j): scan chains restitched by clock leaf after the tree, `test_mode` buffered to the 237 clock gates, hold repaired after the tree and after global route, seven routing iterations, extraction, GDS and one timing view per corner, each in its own session.
-- The bank's whole sign-off run on that routed and filled layout (bank_signoff_j). Lock, placement, grid, size, structure, design, macros, crossings, parasitics, corners, equivalence of the final netlist with the synthesized one, the final netlist against the RTL, bench, coverage, gate-level simulation, mutants, power, IR drop (0.68%), SDC, constraints, exceptions and the record (runs/signoff.csv) pass; routing, DRC, LVS, slack, clocks and electrical stay open with their rows in signoff/pending.
-- The shift-mode removal miss at the reset synchronizer (-93.0 ps in bank_signoff_route) is gone: the shift constraints let `test_mode` deselect the synchronizer (commit `4465c56`), and the crossings, SDC, constraints and exceptions checks pass in both modes.
-- The 237 clock-gate test enables no longer break the slew limit, and four of the five inputs that met logic without a buffer now have one (bank_signoff_j).
-- The top rebuilt through global route (top_grt_c), with 0 overflow. The causes of top_cts_a's misses stay fixed.
-- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On bank_route_j, scan shift passes through its four chains of 3,010 and 3,011 flops (3,267 cycles), the SLVT share is 10.2% (7.1% at the top after global route), and the stage margins and RC correlation ran and failed (see Open).
+- Reference model, testbench with 100% line and branch coverage at both levels in CI, and both protocol models. The bench now drives `rst_n` low at time 0 as an event, so that the asynchronous clears act before the first clock edge; started low, gate-level runs of the top stopped at time 0 on an assertion that sampled random start values (top_route_e).
+- Constraints by level and mode, technology setup with cell lists, synthesis, the bank's own stages from floorplan to GDS and views, an ECO stage for the routed bank (`make bank-eco`, not in the chain to the final stage), and the top's stages from floorplan to GDS.
+- The bank rebuilt from its RTL through every stage (bank_route_m): a tie cell for each tie load, hold repair with the kit's delay cells, scan chains restitched by clock leaf after the tree, seven routing iterations that leave 16 markers (5,437 in bank_route_j), extraction, GDS and one timing view per corner, each in its own session.
+- The bank's whole sign-off run on that layout (bank_signoff_m). Lock, placement, grid, size, structure, design, crossings, parasitics, corners, equivalence, macros, the final netlist against the RTL, bench, coverage, exceptions, constraints, SDC, power, gate-level simulation, IR drop (0.68%) and mutants pass; DRC finds nothing on the 40 windows that its deck ran on, so its pending row is gone; routing, LVS, slack, clocks and electrical stay open with their rows in signoff/pending. The port-register skew and the reset synchronizer's set-pin slew of bank_signoff_j are gone.
+- The top routed for the first time (top_route_e: 50 markers after six iterations, 8,555 in the second iteration of top_route_b) and built again on the bank's final abstract and views (top_route_f).
+- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On bank_route_m scan shift passes through its four chains of 3,010 and 3,011 flops (3,267 cycles) and the SLVT share is 10.3%; the four-state simulation passes (385 cycles). On top_route_f scan shift passes through the top's 40 chains (the longest of 1,455 flops, 1,711 cycles), the bank chains included through a stub of the bank, and the SLVT share is 6.9% of 42,666 cells.
 
-Open (each miss of the bank's run stands in signoff/pending):
+Open (each miss stands in signoff/pending):
 
-- Bank routing: 5,437 router markers after seven iterations, all in the north band above y = 122.8 um, under the operand pins (bank_route_j; 1,080 in bank_route_i). The band holds 4,032 of the bank's hold buffers, which give the operand inputs their hold delay right beside the pins. Hold repair now takes the kit's HB4xp67 delay cells (commit `d2332ae`): on the same placement the global route had 0 overflow instead of 111, 3,931 hold buffers instead of 10,469 (1,538 in the band instead of 4,032), setup -49.9 ps instead of -95.5 ps and hold -2.9 ps (bank_grt_k). Its detailed route has not yet been signed off.
-- Bank setup: -129.8 ps at SS on 6,585 endpoints, from the fill-entry select, whose buffered fan-out reaches the S2 data registers of every lane, and from the tag bypass into the register files' address (bank_signoff_j). An ECO trial on this route repaired it to -40.1 ps and hold to 0.0 ps by resizing 412 cells and adding 216 buffers (bank_eco_j); its route had not been signed off, so the final stage still reads the route.
-- Bank hold: -18.7 ps at FF on 181 endpoints, and -15.6 ps at SS on 13.
-- Bank electrical: 79 pins over the slew limit at SS, the worst the reset synchronizer's set pins (539 ps against 320); `rst_n` meets logic without a buffer.
-- Bank clocks: port-register skew 157.7 ps at SS against 47.2 on 305 port registers, at the S3 data registers behind the register tree's long nets, and clock-pin slew of 102.6 ps at TT against 60 on 37 pins.
-- Bank DRC and LVS: 358 DRC violations on the 40 windows the deck ran on and 151 shorts, all at the router's markers in the north band.
-- The top's detailed route (top_route_b was stopped in its second iteration at 8,555 markers), extraction, GDS and whole sign-off run. After global route the top misses setup by 133.6 ps (`u_registers.ready_seen[0]`) and hold by 165.2 ps at FF (`wr_req_data` into bank 4). The trunk's first branches again took M2 and M3 in the global route, which puts bank 4's registers 128 ps behind the top's at SS. The top's tree was balanced to the bank's clock-tree-stage views (307.1 ps at SS), about 47 ps short of a routed bank's latency.
-- Flat timing needs the routed top. RC correlation fails on bank_route_j: 277 of its 1,000 worst paths differ by more than 5% between global route and extraction, the global route's delay up to 8.06% higher (26 paths in bank_route_i). The stage margins fail on bank_route_j, since every stage's slack lies below its written margin.
+- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed (bank_eco_m): it destroys the changed nets' wires after the incremental global route ends, not before.
+- Bank hold: -4.2 ps at FF on 9 endpoints.
+- Bank clocks: clock-pin slew of 99.7 ps at TT against 60 on 79 of 12,045 pins, on leaf nets whose registers lie up to 40 um apart. The tree stage estimates clock wires on M5, but the router routes leaf nets on the signal layers, M2 and M3 among them. A tree with a 20 um cluster diameter (bank_grt_n, a trial through global route, not kept) left 91 pins over 60 ps in the global route's estimate (92 without) and raised the worst to 208 ps, though setup at global route came out at -58.9 ps against -88.8 ps.
+- Bank electrical: 39 pins over the slew limit at SS, the clock-gate enables of `u_misses.g_fill[2]` (341 ps against 320); five inputs meet logic without a buffer.
+- Bank routing and LVS: 4 router violations at 2 places, one of them an M2 short that LVS counts.
+- Top hold: -139.7 ps at SS and -138.6 ps at FF, at bank inputs fed straight from the top's ports (top_signoff_f). After routing the trunk clocks the banks' registers 12 to 114 ps after the top's port registers: its first branches take M2 and M3 in the global route although clock nets are given M4 to M7, and the tree stage's estimate of the trunk (225 ps to the bank pins at FF) is far below the routed delay (about 410 ps in top_route_e). The top's hold repair leaves inputs that run straight to bank pins to the banks.
+- Top setup: -29.3 ps at SS on 96 endpoints, in the arbiter.
+- Top electrical: 191 pins over the slew limit at SS; 9,209 ports meet logic with no buffer, and a buffer for each would take the top's own logic past the size check's 45,000 cells.
+- Top IR drop: 6.32% on VDD and 6.23% on VSS against 2%, inside the banks; the banks' supply comes down to their M6 pins through M7 straps of 0.544 um on a 10.8 um pitch.
+- Top routing, DRC and LVS: 55 router markers, 20 DRC violations on the deck's 407 windows and 3 LVS shorts, all but two markers at the next-level channel pins of the south edge, which stand closer than the router can reach them next to the lowest VSS rail and the M5 strap ends.
+- The top's own logic has 42,666 standard cells after routing (3,882 of them hold delay cells), against the specification's planned 15,000 and its limit of 30,000.
+- Top clocks: clock-pin slew of 169.8 ps at TT against 60 on 67 of 10,233 pins, and port-register skew of 57.1 ps at SS against 47.2 on 179 of 650 port registers, at the stations' fill-data registers.
+- The top's whole sign-off run (top_signoff_f) also keeps the bank's failure (levels) and the copy workload's goal open.
+- Flat timing across the hierarchy fails on top_route_f with bank_route_m, one corner a session: setup -193.2 ps and hold -99.6 ps at SS, hold -93.8 ps at FF; across a bank boundary, register to register, setup -193.2 ps at SS and hold -87.6 ps at FF (`make flat-timing`). RC correlation fails on bank_route_m: 18 of its 1,000 worst paths differ by more than 5% between global route and extraction (277 on bank_route_j). The stage margins fail on bank_route_m, since every stage's slack lies below its written margin.
 - Copy workload with clean victims reaches 470 fills per kcycle against 500 (listed in signoff/pending).
-- The top's own logic has 43,887 standard cells after global route, tree and hold buffers included, against the specification's planned 15,000 and its limit of 30,000.
