@@ -1,7 +1,7 @@
 Bank ECO on the route of bank_route_m (bank_eco_m)
 ==================================================
 
-Two runs of ``flow/bank/eco.tcl`` on the routed database of bank_route_m, in its own build folder, on 8 threads with the router's pinned 10, beside the top's router. Both failed in the detailed route, so the final stage still reads the route and nothing of this stage is in sign-off.
+Runs of ``flow/bank/eco.tcl`` on the routed database of bank_route_m, in its own build folder, on 8 threads with the router's pinned 10, beside the top's router. The first three failed in the detailed route, so the final stage still reads the route and nothing of this stage is in sign-off.
 
 Repair
 ------
@@ -24,10 +24,13 @@ Failures
 --------
 
 - First run: the operating system stopped the router for memory (22.5 GB) while the bank's sign-off run and the top's router ran beside it.
-- Second run: the router reported 9,573 nets whose guides do not reach a pin ("pin not visited"), ``u_ports.u_write_gate.gated_clk`` and ``scan_out[3]`` among them, and ended with ``checkConnectivity break, net scan_out[3]`` and a segmentation fault. The stage destroys the wires of the changed nets only after ``global_route -end_incremental``, and found none left to destroy (0 of 1,270). The order that is known to work destroys them between the edits and ``-end_incremental``, so that the incremental global route gives each changed net new guides. That order has not been tried.
+- Second run: the router reported 9,573 nets whose guides do not reach a pin ("pin not visited"), ``u_ports.u_write_gate.gated_clk`` and ``scan_out[3]`` among them, and ended with ``checkConnectivity break, net scan_out[3]`` and a segmentation fault. The stage destroyed the wires of the changed nets only after ``global_route -end_incremental``, and found none left to destroy (0 of 1,270).
+- Third run, with the wires of the changed nets destroyed before ``-end_incremental`` (1,239 of 1,270 had wires then): the same failure, 9,633 nets whose guides reach no pin and broken nets such as ``scan_en_leaf_0_44`` and ``scan_out[1]``. Most of those nets were not touched by the ECO, so the order was not the cause.
+
+The stage now destroys the wires of every signal net before ``-end_incremental`` and keeps all guides, so that the detailed router routes the whole bank again along them (the whole route took 36 minutes in bank_route_m). A fourth run with that change was started at the end of this session; its result is recorded only if it finished.
 
 What it decided
 ---------------
 
 - The ECO stays out of the chain to the final stage; bank_signoff_m stands for the bank.
-- The next trial destroys the changed nets' wires before ``global_route -end_incremental`` and runs with the machine's memory to itself.
+- The stage routes every net again after the repair, as above, and runs with the machine's memory to itself.

@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 
 # ECO ON THE ROUTED BANK
 # The last misses are mended on the routed database: the electrical misses that placement
-# left, then hold and setup on the extracted wires. Every cell that moves or joins, and
-# every net that changes, is routed again by the detailed router; the rest keeps its wires.
+# left, then hold and setup on the extracted wires. The changed nets get new guides from
+# the incremental global route, and the detailed router then routes every net again along
+# the guides (see ROUTE AGAIN below).
 
 # Timing on the extracted wires. The kit has one set of extraction rules, so both corners
 # read the same parasitics. Nets that the repair changes have no wire load in the repair's
@@ -118,14 +119,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -allow_congestion
-set fill_cells {}
-foreach cell [cell_list fill] {
-  foreach vt $vts {
-    lappend fill_cells [regsub {_L$} $cell _$vt]
-  }
-}
-
+# The wires go before the incremental global route ends, so that it gives each changed net
+# new guides.
 # Nets to route again: new ones, changed ones, and every net on a cell that moved or
 # changed its master.
 set dirty {}
@@ -152,22 +147,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# ROUTE AGAIN
+# Every signal net then loses its wires, and keeps its guides, so that the detailed router
+# routes the whole bank again along them. With only the changed nets unwired, the router
+# found guides that reach none of their pins on about 9,600 nets, most of them untouched,
+# and stopped on a broken net in two runs (bank_eco_m).
 set unwired 0
-dict for {name net} $dirty {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "eco: $moved cells new, moved or changed; [dict size $dirty] nets to route again, $unwired of them unwired"
+puts "eco: $moved cells new, moved or changed; [dict size $dirty] nets changed; $unwired nets unwired"
+global_route -end_incremental -allow_congestion
+set fill_cells {}
+foreach cell [cell_list fill] {
+  foreach vt $vts {
+    lappend fill_cells [regsub {_L$} $cell _$vt]
+  }
+}
+
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # ROUTE
-# The detailed router keeps every wire it finds, routes the nets that have none along
-# their new guides, and then works on the markers.
+# The detailed router routes every net along its guides, the changed ones along their new
+# guides, and then works on the markers.
 set_thread_count 10
 detailed_route -output_drc $build/9_eco.drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 6
 

@@ -94,7 +94,7 @@ Closed:
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed (bank_eco_m): it destroys the changed nets' wires after the incremental global route ends, not before.
+- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed three times (bank_eco_m): with only the changed nets unwired, the router found guides that reach no pin on about 9,600 nets, most of them untouched, and crashed. The stage now routes every net again along its guides; that run had not been judged when these figures were written.
 - Bank hold: -4.2 ps at FF on 9 endpoints.
 - Bank clocks: clock-pin slew of 99.7 ps at TT against 60 on 79 of 12,045 pins, on leaf nets whose registers lie up to 40 um apart. The tree stage estimates clock wires on M5, but the router routes leaf nets on the signal layers, M2 and M3 among them. A tree with a 20 um cluster diameter (bank_grt_n, a trial through global route, not kept) left 91 pins over 60 ps in the global route's estimate (92 without) and raised the worst to 208 ps, though setup at global route came out at -58.9 ps against -88.8 ps.
 - Bank electrical: 39 pins over the slew limit at SS, the clock-gate enables of `u_misses.g_fill[2]` (341 ps against 320); five inputs meet logic without a buffer.
