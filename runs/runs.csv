@@ -77,3 +77,4 @@ top_cts_f,pool,cts,-152.6,-277.2,-29.2,,,6829.4
 top_grt_f,pool,grt,-317.0,-499.3,-222.2,0,,6875.7
 top_route_f,pool,route,-37.3,-872.7,-176.9,,55,6875.7
 top_signoff_f,pool,signoff,-29.3,-835.4,-142.8,,55,6875.7
+bank_eco_m4,pool_bank,eco,-77.7,-4690.2,0.0,,0,8262.2

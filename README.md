@@ -16,7 +16,7 @@ The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. T
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -138.6 ps on 1,650 endpoints, routed and extracted; -12.2 ps after an ECO's repair, whose route failed | bank_signoff_m, bank_eco_m |
+| shader clock at SS, bank | 943 ps, setup met | WNS -138.6 ps on 1,650 endpoints, routed and extracted; -77.7 ps after the ECO stage, routed with no marker and extracted, not signed off | bank_signoff_m, bank_eco_m4 |
 | shader clock at SS, top | 943 ps, setup met | WNS -29.3 ps on 96 endpoints, routed and extracted | top_signoff_f |
 | hold at SS and FF, every mode | met | bank -4.2 ps at FF on 9 endpoints (10 in shift mode); top -139.7 ps at SS and -138.6 ps at FF on up to 8,845 endpoints, at bank inputs fed straight from the top's ports | bank_signoff_m, top_signoff_f |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload` |
@@ -94,7 +94,7 @@ Closed:
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed three times (bank_eco_m): with only the changed nets unwired, the router found guides that reach no pin on about 9,600 nets, most of them untouched, and crashed. The stage now routes every net again along its guides; that run had not been judged when these figures were written.
+- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed three times (bank_eco_m): with only the changed nets unwired, the router found guides that reach no pin on about 9,600 nets, most of them untouched, and crashed. The stage now routes every net again along its guides: that run left no router marker, and extracted it gives setup -77.7 ps (TNS -4,690 ps against -104,935 ps) and hold -0.0 ps (bank_eco_m4). It is not yet in the chain to the final stage and has not been signed off.
 - Bank hold: -4.2 ps at FF on 9 endpoints.
 - Bank clocks: clock-pin slew of 99.7 ps at TT against 60 on 79 of 12,045 pins, on leaf nets whose registers lie up to 40 um apart. The tree stage estimates clock wires on M5, but the router routes leaf nets on the signal layers, M2 and M3 among them. A tree with a 20 um cluster diameter (bank_grt_n, a trial through global route, not kept) left 91 pins over 60 ps in the global route's estimate (92 without) and raised the worst to 208 ps, though setup at global route came out at -58.9 ps against -88.8 ps.
 - Bank electrical: 39 pins over the slew limit at SS, the clock-gate enables of `u_misses.g_fill[2]` (341 ps against 320); five inputs meet logic without a buffer.
