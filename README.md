@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see RTL freeze). On a new m
 Targets and results
 -------------------
 
-The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_place_m to bank_route_m and the whole run bank_signoff_m used the flow of commit `646a925`. The top run top_route_e used the flow of commit `b0cee45` and top_route_f that of commit `7455a00`. Figures of earlier runs name their run; those runs used earlier flows (see their records). Bench, coverage and mutant figures come from the whole runs bank_signoff_m and top_signoff_f. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_place_m to bank_route_m and the whole run bank_signoff_m used the flow of commit `646a925`. The ECO trial bank_eco_m4 used the ECO stage of commit `580ed0a`. The top run top_route_e used the flow of commit `b0cee45` and top_route_f that of commit `7455a00`. Figures of earlier runs name their run; those runs used earlier flows (see their records). Bench, coverage and mutant figures come from the whole runs bank_signoff_m and top_signoff_f. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
