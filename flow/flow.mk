@@ -38,14 +38,20 @@ $(BANK)/7_grt.odb: $(BANK)/6_cts.odb flow/bank/grt.tcl constraints/pool_bank.fun
 $(BANK)/8_route.odb: $(BANK)/7_grt.odb flow/bank/route.tcl $(BANK_SCRIPTS)
 	$(OPENROAD) -log $(BANK)/8_route.log flow/bank/route.tcl
 
-# The ECO mends the last setup, hold and electrical misses on the routed database. It is
-# not yet in the chain to the final stage, which reads the route until an ECO's result
-# has been routed clean and signed off.
+# The ECO mends the last setup, hold and electrical misses on the routed database and
+# routes the bank again; the final stage reads its result.
 $(BANK)/9_eco.odb: $(BANK)/8_route.odb flow/bank/eco.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
 	$(OPENROAD) -log $(BANK)/9_eco.log flow/bank/eco.tcl
 
+# A second round starts from the first one's wires, which it sees in full: the first
+# round repairs on the wires of the route, and its own new wires are longer on some nets.
+# After one round, 84 pins broke the slew limit where 39 had before it, and setup was
+# -77.7 ps where the round's repair had seen -12.2 ps (bank_signoff_o).
+$(BANK)/10_eco.odb: $(BANK)/9_eco.odb flow/bank/eco.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
+	ECO_IN=9_eco ECO_OUT=10_eco $(OPENROAD) -log $(BANK)/10_eco.log flow/bank/eco.tcl
+
 # The final stage also writes final.def, final.v, final.spef and final.rpt.
-$(BANK)/final.odb: $(BANK)/8_route.odb flow/bank/final.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
+$(BANK)/final.odb: $(BANK)/10_eco.odb flow/bank/final.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
 	$(OPENROAD) -log $(BANK)/final.log flow/bank/final.tcl
 
 $(BANK)/final.gds: $(BANK)/final.odb flow/bank/stream.py
@@ -62,7 +68,7 @@ bank-reports: $(BANK)/5_place.rpt
 bank-cts: $(BANK)/6_cts.odb
 bank-grt: $(BANK)/7_grt.odb
 bank-route: $(BANK)/8_route.odb
-bank-eco: $(BANK)/9_eco.odb
+bank-eco: $(BANK)/10_eco.odb
 bank-final: $(BANK)/final.odb
 bank-gds: $(BANK)/final.gds
 bank: bank-gds bank-views
@@ -104,7 +110,7 @@ $(BANK)/5_place.png: $(BANK)/5_place.odb flow/bank/image.py
 	klayout -zz -r flow/bank/image.py
 
 $(BANK)/final.png: $(BANK)/final.odb flow/bank/image.py
-	IMAGE_STAGE=final klayout -zz -r flow/bank/image.py
+	IMAGE_STAGE=final IMAGE_MARKERS=$(BANK)/10_eco.drc.rpt klayout -zz -r flow/bank/image.py
 
 .PHONY: bank-image
 bank-image: $(BANK)/5_place.png $(BANK)/final.png

@@ -43,6 +43,7 @@ TOP_ENV = \
   BANK_FAST_LIB=$(BANK_FAST_LIB) \
   TOP_BANK_LATENCY=$(TOP_BANK_LATENCY) \
   TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
   TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
   TOP_CHANNEL=$(TOP_CHANNEL) \
   TOP_END_MARGIN=$(TOP_END_MARGIN) \
@@ -104,8 +105,16 @@ $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCR
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/setup.tcl
 	$(call top_stage,route,8_route)
 
+# The ECO repairs design rules, setup and hold on the extracted wires and routes the top
+# again along its guides.
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
+	$(call top_stage,eco,9_eco)
+
 # The final stage also writes final.def, final.v, final.spef, final.rpt and the picture.
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_route.odb flow/top/final.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
+# TOP_FINAL_FROM names the stage it reads: the route by default, or 9_eco, the ECO stage,
+# which is not yet in the chain (see flow/top/eco.tcl and runs/top_eco_g.rst).
+TOP_FINAL_FROM ?= 8_route
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/top/final.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
 	$(call top_stage,final,final)
 
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb
@@ -114,7 +123,7 @@ $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb
 # markers in red, drawn by the bank's picture script.
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/bank/image.py
 	QT_QPA_PLATFORM=offscreen BANK_BUILD=$(TOP_BUILD) IMAGE_STAGE=final IMAGE_DEF=$(TOP_BUILD)/final.def \
-	  IMAGE_LEFS=$(BANK_LEF) IMAGE_MACROS=pool_bank IMAGE_MARKERS=$(TOP_BUILD)/reports/8_route_drc.rpt \
+	  IMAGE_LEFS=$(BANK_LEF) IMAGE_MACROS=pool_bank IMAGE_MARKERS=$(TOP_BUILD)/reports/$(TOP_FINAL_FROM)_drc.rpt \
 	  IMAGE_OUT=$@ IMAGE_SIZE=1400x240 PLATFORM_DIR=$(PLATFORM_COPY) klayout -zz -r flow/bank/image.py
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/stream.py $(filter-out none,$(BANK_GDS))
@@ -124,7 +133,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/stream.py $(filter-out n
 	@tail -1 $(TOP_BUILD)/stream.log
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-early top-early-synth
-.PHONY: top-cts top-grt top-route top-final top-gds top-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-image
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -133,6 +142,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/reports/final.png $(TOP_BUILD)/final.png

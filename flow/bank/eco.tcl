@@ -1,5 +1,9 @@
 source flow/bank/setup.tcl
-read_db $build/8_route.odb
+# The stage runs in rounds: the first on the route (ECO_IN 8_route, ECO_OUT 9_eco), the
+# next on the result of the one before.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "9_eco"}]
+read_db $build/$eco_in.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -19,9 +23,9 @@ set block [ord::get_db_block]
 # own figures, so the route at the end is extracted again in the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.before.spef
-read_spef -corner slow $build/9_eco.before.spef
-read_spef -corner fast $build/9_eco.before.spef
+write_spef $build/$eco_out.before.spef
+read_spef -corner slow $build/$eco_out.before.spef
+read_spef -corner fast $build/$eco_out.before.spef
 report_stage "eco before repair"
 
 # What the ECO changes is found by comparing each net's pins and each cell's place before
@@ -57,8 +61,13 @@ global_route -start_incremental
 # ELECTRICAL
 # test_mode is held low by the functional constraints, and repair skips a constant net, so
 # it is freed while the design rules are repaired.
+# Slews are repaired down to 80% of the limit: the placement's repair had left a buffer
+# driving 99 gates of the lane registers' read mux (net3652), whose slew came out at
+# 375 ps against 320 on the new wires, and a repair on the wires of the round before had
+# not seen it (bank_eco_o2, first try). A fanout limit of 32 instead buffered 669 nets
+# and took setup from -77.7 to -238.2 ps (second try).
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
 # A buffer at each switching input that still meets logic directly. Sign-off wants one at
@@ -180,12 +189,15 @@ global_connect
 # The detailed router routes every net along its guides, the changed ones along their new
 # guides, and then works on the markers.
 set_thread_count 10
-detailed_route -output_drc $build/9_eco.drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 6
+# With few markers left, each of the router's late iterations takes seconds, so the ECO
+# allows 20; with 7, the second round left 5 spacing markers between scan-enable leaf
+# nets and VSS on M3 (bank_eco_o2, first try). The router stops early once it is clean.
+detailed_route -output_drc $build/$eco_out.drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 19
 
-if {[check_antennas -report_file $build/9_eco.antenna.rpt]} {
-  error "eco: antenna violations, see $build/9_eco.antenna.rpt"
+if {[check_antennas -report_file $build/$eco_out.antenna.rpt]} {
+  error "eco: antenna violations, see $build/$eco_out.antenna.rpt"
 }
 if {![design_is_routed]} {
   error "eco: the bank has unrouted nets"
 }
-write_db $build/9_eco.odb
+write_db $build/$eco_out.odb

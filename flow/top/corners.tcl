@@ -34,7 +34,7 @@ proc read_corners {corners} {
 # WIRE ESTIMATES
 proc set_wire_estimates {} {
   set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 # BANK CLOCK LATENCY
@@ -279,12 +279,18 @@ proc bank_only_inputs {} {
   return $ports
 }
 
-proc repair_hold {} {
+# The ECO stage, on the extracted wires and with the banks matched to the top, repairs the
+# straight inputs too (with_straight 1).
+proc repair_hold {{with_straight 0}} {
   set straight [bank_only_inputs]
-  puts "hold: [llength $straight] inputs run straight to bank pins and are left to the banks"
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
-  set_false_path -hold -from $straight
+  if {$with_straight} {
+    puts "hold: [llength $straight] inputs that run straight to bank pins are repaired too"
+  } else {
+    puts "hold: [llength $straight] inputs run straight to bank pins and are left to the banks"
+    set_false_path -hold -from $straight
+  }
   # The kit's HB delay cells are barred by dont_use.txt from every other repair and are
   # freed here only, as in the bank, where they cut the hold buffers from 10,469 to 3,931.
   set delay_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
@@ -296,7 +302,10 @@ proc repair_hold {} {
   repair_timing -hold -skip_gate_cloning -max_buffer_percent 40
   set_opt_config -disable_buffer_pruning false
   set_dont_use $delay_cells
-  unset_path_exceptions -hold -from $straight
+  if {!$with_straight} {
+    unset_path_exceptions -hold -from $straight
+  }
+  unset_path_exceptions -hold -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
 

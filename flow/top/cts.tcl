@@ -45,9 +45,12 @@ foreach bank [$block getInsts] {
 }
 
 # REGISTER TREES
-# Dummy loads are off, as in the bank (CTS-0118).
+# Dummy loads are off, as in the bank (CTS-0118). The builder chose clusters of 20 sinks,
+# and a leaf of the stations' fill-data registers, which stand in one row along a bank's
+# edge, then spanned 130 um with 21 loads and a clock-pin slew of 170 ps at TT
+# (top_signoff_f). Clusters are held to 10 sinks.
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 10 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -55,9 +58,13 @@ estimate_parasitics -placement
 # A binary tree along the top row of the band, from the clk port to a leaf buffer under
 # each bank's clock pin. The banks sit at one pitch, so every branch has the same length
 # and the same buffers. Wires longer than max_segment get repeaters. With BUFx16f every
-# 100 um the bank pins are clocked at 387 ps at SS, against 451 ps with BUFx12 every
-# 75 um.
-set max_segment [expr {100 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# 100 um the placement estimate clocked the bank pins at 387 ps at SS, against 451 ps
+# with BUFx12 every 75 um; but routed, each 100 um stage took 70 to 90 ps where 50 were
+# estimated, and since that excess is wire delay, it was about the same at FF, where
+# delay buffers cannot match it (top_route_f, top_eco_g). Stages of 50 um have a quarter
+# of the wire delay each and half of it in all, so buffers, which scale from FF to SS
+# as the top's register tree does, make most of the trunk's delay.
+set max_segment [expr {50 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set trunk_y 0
 foreach row [$block getRows] {
   set trunk_y [expr {max($trunk_y, [[$row getBBox] yMin])}]

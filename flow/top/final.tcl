@@ -1,7 +1,7 @@
 source flow/top/corners.tcl
 read_corners {slow fast}
 set ::clock_tree_built 1
-read_stage 8_route
+read_stage $::env(TOP_FINAL_FROM)
 set_propagated_clock [all_clocks]
 set build $::env(TOP_BUILD)
 set reports $build/reports

@@ -114,9 +114,24 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
+# A pin place is free unless it lies within strap_clearance of a pair of M5 supply straps
+# (setup.tcl), whose lower ends stand just above the pins beside the lowest VSS rail.
+set strap_clearance 0.25
+proc clear_of_straps {x} {
+  global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset strap_clearance
+  set pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set from [expr {$x - $m5_strap_offset}]
+  set into [expr {$from - floor($from / $m5_strap_pitch) * $m5_strap_pitch}]
+  return [expr {$into > $pair + $strap_clearance && $into < $m5_strap_pitch - $strap_clearance}]
+}
+
 proc spread_pins {names x_start step layer} {
   set x $x_start
+  set search [expr {$step == 0 ? 0.048 : $step}]
   foreach name $names {
+    while {![clear_of_straps $x]} {
+      set x [expr {$x + $search}]
+    }
     place_pin -pin_name $name -layer $layer -location [list $x 0] \
       -pin_size {0.024 0.4} -force_to_die_boundary
     set x [expr {$x + $step}]
@@ -124,7 +139,9 @@ proc spread_pins {names x_start step layer} {
   return $x
 }
 
-set pin_step [expr {2 * 0.048}]
+# Pins stand three M5 tracks apart. At two, the router left shorts and spacing markers
+# on M4 to M6 between neighbouring pins' vias (top_route_f).
+set pin_step [expr {3 * 0.048}]
 set centre [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
 spread_pins {clk} $centre 0 M5
 spread_pins {rst_n} [expr {$centre - 4 * $pin_step}] 0 M5

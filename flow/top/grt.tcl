@@ -9,9 +9,8 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# Signals use M2 to M7 and clocks M4 to M7, and M1 carries only the cells' own pins. M8
-# and M9 belong to the supply. The kit's quarter of each layer is kept back for the
-# detailed router. Without -allow_congestion the router stops on any overflow left.
+# The layers are those of setup.tcl (ROUTING LAYERS). The kit's quarter of each layer is
+# kept back for the detailed router. Without -allow_congestion the router stops on any overflow left.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt -verbose

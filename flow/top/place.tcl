@@ -7,7 +7,7 @@ set_dont_use $::env(TOP_DONT_USE)
 # Clock nets are estimated on M5, whose resistance is well under the
 # platform's single clock figure.
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)

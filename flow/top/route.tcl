@@ -16,7 +16,7 @@ global_connect
 # left to the supply. TOP_ROUTE_ITERATIONS caps the router's iterations (six by default),
 # with its markers left in the database. The router numbers its iterations from 0 and
 # runs the one it is given as the last.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 # The router's result depends on its thread count, so the count is pinned here, whatever
 # TOP_THREADS gives the other stages.
 set_thread_count 10

@@ -8,6 +8,25 @@ if {[info exists ::env(BANK_LIB)] && [file exists $::env(BANK_LIB)]} {
   read_liberty $::env(BANK_LIB)
 }
 
+# M5 SUPPLY STRAPS
+# pdn.tcl lays them, and the floorplan keeps the south-edge pins clear of them: pins at
+# their x met the straps' lower ends beside the lowest VSS rail, where the router left
+# 53 of its 55 markers (top_route_f).
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
+# ROUTING LAYERS
+# Signals use M2 to M7; M1 carries only the cells' own pins, and M8 and M9 belong to the
+# supply. The global router gives clock nets that drive no register (the trunk to the
+# banks and the upper levels of the register trees) M4 to M7. With M6 and M7 alone, for
+# less resistance on the trunk, the global router had not removed its overflow after 50
+# extra iterations, and then began to drop the clock nets' rules one at a time (top_grt_h,
+# first try).
+set signal_layers M2-M7
+set clock_layers M4-M7
+
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
