@@ -78,3 +78,8 @@ top_grt_f,pool,grt,-317.0,-499.3,-222.2,0,,6875.7
 top_route_f,pool,route,-37.3,-872.7,-176.9,,55,6875.7
 top_signoff_f,pool,signoff,-29.3,-835.4,-142.8,,55,6875.7
 bank_eco_m4,pool_bank,eco,-77.7,-4690.2,0.0,,0,8262.2
+bank_eco_o2,pool_bank,eco,-42.0,-1279.6,0.0,,0,8269.9
+bank_signoff_o2,pool_bank,signoff,-42.0,-1280.0,0.0,,0,8269.9
+top_cts_h,pool,cts,-140.0,-496.3,-15.8,,,7050.5
+top_grt_h,pool,grt,-165.4,-409.7,-68.3,0,,7092.9
+top_route_h,pool,route,-34.7,-462.3,-91.4,,0,7092.9
