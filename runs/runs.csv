@@ -83,3 +83,4 @@ bank_signoff_o2,pool_bank,signoff,-42.0,-1280.0,0.0,,0,8269.9
 top_cts_h,pool,cts,-140.0,-496.3,-15.8,,,7050.5
 top_grt_h,pool,grt,-165.4,-409.7,-68.3,0,,7092.9
 top_route_h,pool,route,-34.7,-462.3,-91.4,,0,7092.9
+top_signoff_h,pool,signoff,-34.7,-462.3,-92.2,,0,7092.9

@@ -8,19 +8,19 @@ pool,bench_read_hit_cycles,5
 pool,bench_spill_lines_per_kcycle,500
 pool,bench_workload_end_ns,1226.8
 pool,bench_workload_start_ns,283.8
-pool,cell_area_um2,6875.74
+pool,cell_area_um2,7092.91
 pool,core_area_um2,192179
 pool,die_area_um2,192787
 pool,excepted_endpoints,318
 pool,exceptions,16
-pool,hold_slack_ns,-0.142795
+pool,hold_slack_ns,-0.092238
 pool,max_delays_ns,10.943
 pool,period_ns,0.943
-pool,power_mw,906.671
-pool,setup_slack_ns,-0.029307
+pool,power_mw,907.697
+pool,setup_slack_ns,-0.034742
 pool,synth_cells,34787
 pool,timed_endpoints,64591
-pool,wire_length_um,1.00933e+06
+pool,wire_length_um,1.02701e+06
 pool_bank,bench_copy_fill_lines_per_kcycle,470
 pool_bank,bench_copy_spill_lines_per_kcycle,500
 pool_bank,bench_cycles,1525
