@@ -3,34 +3,34 @@ Ambanja-RF
 
 Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory and tile memory share one tagged 64 KB pool of 64-byte lines, allocated on first use and backed by the next cache level. It is eight identical hardened banks (`pool_bank`, four 32x46 tag register files and eight 128x64 masked data register files each) in one row under a top level (`pool`) that holds the stations, the spill/fill arbiter, the next-level channels, the occupancy counters and an AHB-Lite register port. The kit is ASAP7 and the shader clock is 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Routed bank with its router markers in red, run bank_route_m](runs/bank_route_m.png)
+![Routed bank after its second ECO round, no router marker, run bank_eco_o2](runs/bank_eco_o2.png)
 
-![Routed top with the eight banks in grey, run top_route_f](runs/top_route_f.png)
+![Routed top with the eight banks in grey, no router marker, run top_route_h](runs/top_route_h.png)
 
-The design is **not signed off**. The RTL is frozen (see RTL freeze). On a new machine both levels were rebuilt from the RTL through every stage to GDS. The bank's whole sign-off run on its routed and filled layout (bank_signoff_m) fails on slack, clocks, electrical, routing and LVS; its DRC deck found nothing on its windows. The top was routed for the first time (top_route_e) and then built again on the bank's final abstract and views (top_route_f); its sign-off run (top_signoff_f) fails: 20 checks pass, and IR drop, DRC, LVS, clocks, electrical, routing, slack, levels and the copy-workload goal stay open with their rows in signoff/pending (see Status).
+The design is **not signed off**. The RTL is frozen (see RTL freeze). The bank of record is bank_eco_o2 (the routed bank after two ECO rounds); its whole sign-off run (bank_signoff_o2) passes 22 checks, routing, LVS, DRC, electrical and hold among them, and leaves setup (-42.0 ps) and clock-pin slew open. The top of record is top_route_h, built on those views; its whole sign-off run (top_signoff_h) passes 20 checks and routing, DRC and LVS now pass too, while slack, IR drop, clocks, electrical, levels and the copy-workload goal stay open with their rows in signoff/pending (see Status).
 
 Targets and results
 -------------------
 
-The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_place_m to bank_route_m and the whole run bank_signoff_m used the flow of commit `646a925`. The ECO trial bank_eco_m4 used the ECO stage of commit `580ed0a`. The top run top_route_e used the flow of commit `b0cee45` and top_route_f that of commit `7455a00`. Figures of earlier runs name their run; those runs used earlier flows (see their records). Bench, coverage and mutant figures come from the whole runs bank_signoff_m and top_signoff_f. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+The figures come from the RTL of commit `62fdabe`, which the RTL freeze names. The bank runs bank_eco_o2 and bank_signoff_o2 used the flow of commit `07ee1d0` on the route of bank_route_m (flow of commit `646a925`); the top runs top_route_h and top_signoff_h used the flow of commit `07ee1d0`. Figures of earlier runs name their run; those runs used earlier flows (see their records). Bench, coverage and mutant figures come from the whole runs bank_signoff_o2 and top_signoff_h. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -138.6 ps on 1,650 endpoints, routed and extracted; -77.7 ps after the ECO stage, routed with no marker and extracted, not signed off | bank_signoff_m, bank_eco_m4 |
-| shader clock at SS, top | 943 ps, setup met | WNS -29.3 ps on 96 endpoints, routed and extracted | top_signoff_f |
-| hold at SS and FF, every mode | met | bank -4.2 ps at FF on 9 endpoints (10 in shift mode); top -139.7 ps at SS and -138.6 ps at FF on up to 8,845 endpoints, at bank inputs fed straight from the top's ports | bank_signoff_m, top_signoff_f |
+| shader clock at SS, bank | 943 ps, setup met | WNS -42.0 ps on 251 endpoints, after two ECO rounds, routed and extracted (-138.6 ps without the ECO) | bank_signoff_o2, bank_signoff_m |
+| shader clock at SS, top | 943 ps, setup met | WNS -34.7 ps on 23 endpoints, routed and extracted | top_signoff_h |
+| hold at SS and FF, every mode | met | bank met; top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints (scan-in pins and inputs that run straight to the banks; -139.7 ps in top_signoff_f) | bank_signoff_o2, top_signoff_h |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload` |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload` |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, line_buffers |
 | fills and spills, copy workload with clean victims | 500 each per kcycle | 470 fills, 500 spills (open) | bench `+test=copy` |
 | SLVT share | at most 35% at each level | bank 10.3% routed, top 6.9% routed | `make slvt-share`, bank_route_m, top_route_f |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
-| bank size | planned 23,000 cells (limit 46,000) | 43,262 cells synthesized; 48,342 standard cells after routing, with the tree, the hold, tie and port cells, before fill | bank_signoff_m, bank_route_m |
-| top's own logic | planned 15,000 cells (limit 30,000) | 34,787 cells synthesized; 42,666 standard cells after routing, over the limit | top_signoff_f, top_route_f |
-| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 6.32% on VDD (44.2 mV) and 6.23% on VSS, inside the banks | bank_signoff_m, top_signoff_f |
-| power at TT | none | bank 112.8 mW; top with its eight banks 906.7 mW | bank_signoff_m, top_signoff_f |
-| coverage | 90% of lines and branches | 100% of both at both levels | bank_signoff_m, top_signoff_f |
-| mutants caught | 26 of 30 and 14 of 20 at each level | bank 29 and 20, top 29 and 18 | bank_signoff_m, top_signoff_f |
+| bank size | planned 23,000 cells (limit 46,000) | 43,262 cells synthesized; 48,435 standard cells after routing and the ECO, with the tree, the hold, tie and port cells, before fill | bank_signoff_o2, bank_eco_o2 |
+| top's own logic | planned 15,000 cells (limit 30,000) | 34,787 cells synthesized; 44,134 standard cells after routing (4,937 hold delay cells), over the limit | top_signoff_h, top_route_h |
+| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 6.32% on VDD (44.3 mV) and 6.24% on VSS, at the banks' centres | bank_signoff_o2, top_signoff_h |
+| power at TT | none | bank 112.9 mW; top with its eight banks as in its run | bank_signoff_o2, top_signoff_h |
+| coverage | 90% of lines and branches | 100% of both at both levels | bank_signoff_o2, top_signoff_h |
+| mutants caught | 26 of 30 and 14 of 20 at each level | bank and top as in their runs (all bars met) | bank_signoff_o2, top_signoff_h |
 | stage margins | written margins | 5 of 5 missed on the routed bank (`make stage-margins`) | bank_route_m |
 | RC correlation | within 5% on the 1,000 worst paths | 18 of 1,000 beyond 5% between global route and extraction (global route faster by 2.75% on average, at most 6.86%; `make rc-correlation`) | bank_route_m |
 
@@ -57,7 +57,7 @@ It runs `signoff run --only lock,design,bench,coverage` and the mutants at both 
 
 `make signoff` builds every level from a clean checkout: the bank to GDS and its views (`make bank`), its whole sign-off run, the top to GDS (`make top-gds`), the top's whole sign-off run, and our own checks: the four-state simulation (`scripts/four_state.sh`), scan shift through every chain (`make scan-shift-bank scan-shift-top`), SLVT share (`make slvt-share`), flat timing across the hierarchy (`make flat-timing`), RC correlation (`make rc-correlation`) and stage margins (`make stage-margins`). Each step runs even when an earlier one fails.
 
-Other targets: `make bench`, `make mutants`, `make model` (the protocol models, outside CI; needs the Debian package rumur), `make bank-place`, `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco` (the ECO stage on the routed bank, outside the chain to the final stage), `make bank-count` (cells at two and three line buffers), `make bank-abstract` and `make bank-early-views` (a bank abstract after placement and timing views after global route, so that the top can start early), `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-image` (the routed top's pictures).
+Other targets: `make bench`, `make mutants`, `make model` (the protocol models, outside CI; needs the Debian package rumur), `make bank-place`, `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco` (the bank's two ECO rounds, in the chain to the final stage), `make top-eco` (the top's ECO stage, outside the chain; `TOP_FINAL_FROM=9_eco` chains it), `make bank-count` (cells at two and three line buffers), `make bank-abstract` and `make bank-early-views` (a bank abstract after placement and timing views after global route, so that the top can start early), `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-image` (the routed top's pictures).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (synthesis only; the later stages are our own Tcl), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and its Python module, and rumur for the models. The technology setup is generated at build time from the installed ASAP7 kit (`flow/platform.sh`) and only removes cells or tightens rules.
 
@@ -80,6 +80,8 @@ Repository
 
 Status
 ------
+
+This pass (commits `07ee1d0` to this one): the bank's ECO now runs in two rounds in the chain to the final stage (bank_eco_o, bank_eco_o2; runs/bank_eco_o.rst), and its whole run bank_signoff_o2 closes bank routing, LVS, electrical and hold. The top was rebuilt with its south-edge pins clear of the M5 straps, a trunk of 50 um stages and 10-sink clusters (top_route_h; runs/top_route_h.rst); its whole run top_signoff_h closes top routing, DRC and LVS. The top's ECO stage was tried on top_route_f with bank-clock matching by delay buffers, which cannot match both corners (runs/top_eco_g.rst), and has not run in its present form. Where the older lines below disagree with this paragraph and with signoff/pending, those two are current; the bank's figures below from bank_signoff_m and the top's from top_signoff_f are superseded by bank_signoff_o2 and top_signoff_h. Own checks (scan shift, SLVT share, flat timing, RC correlation, stage margins) were not run again on these layouts.
 
 Closed:
 
