@@ -40,14 +40,14 @@ $(BANK)/8_route.odb: $(BANK)/7_grt.odb flow/bank/route.tcl $(BANK_SCRIPTS)
 
 # The ECO mends the last setup, hold and electrical misses on the routed database and
 # routes the bank again; the final stage reads its result.
-$(BANK)/9_eco.odb: $(BANK)/8_route.odb flow/bank/eco.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
+$(BANK)/9_eco.odb: $(BANK)/8_route.odb flow/bank/eco.tcl flow/clock_leaves.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
 	$(OPENROAD) -log $(BANK)/9_eco.log flow/bank/eco.tcl
 
 # A second round starts from the first one's wires, which it sees in full: the first
 # round repairs on the wires of the route, and its own new wires are longer on some nets.
 # After one round, 84 pins broke the slew limit where 39 had before it, and setup was
 # -77.7 ps where the round's repair had seen -12.2 ps (bank_signoff_o).
-$(BANK)/10_eco.odb: $(BANK)/9_eco.odb flow/bank/eco.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
+$(BANK)/10_eco.odb: $(BANK)/9_eco.odb flow/bank/eco.tcl flow/clock_leaves.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
 	ECO_IN=9_eco ECO_OUT=10_eco $(OPENROAD) -log $(BANK)/10_eco.log flow/bank/eco.tcl
 
 # The final stage also writes final.def, final.v, final.spef and final.rpt.

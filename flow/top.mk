@@ -21,6 +21,8 @@ TOP_PLACE_DENSITY ?= 0.60
 # an empty value lets it run to the end.
 TOP_BANK_LATENCY ?= 0
 TOP_ROUTE_ITERATIONS ?= 6
+TOP_ROUTE_THREADS ?= 10
+TOP_ECO_STRAIGHT ?= 0
 
 TOP_VTS := L R SL
 top_libs = $(foreach vt,$(TOP_VTS),$(foreach family,AO INVBUF OA SEQ SIMPLE,\
@@ -43,6 +45,8 @@ TOP_ENV = \
   BANK_FAST_LIB=$(BANK_FAST_LIB) \
   TOP_BANK_LATENCY=$(TOP_BANK_LATENCY) \
   TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  TOP_ECO_STRAIGHT=$(TOP_ECO_STRAIGHT) \
   TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
   TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
   TOP_CHANNEL=$(TOP_CHANNEL) \
@@ -107,7 +111,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/set
 
 # The ECO repairs design rules, setup and hold on the extracted wires and routes the top
 # again along its guides.
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/clock_leaves.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
 	$(call top_stage,eco,9_eco)
 
 # The final stage also writes final.def, final.v, final.spef, final.rpt and the picture.

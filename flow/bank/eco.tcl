@@ -1,4 +1,5 @@
 source flow/bank/setup.tcl
+source flow/clock_leaves.tcl
 # The stage runs in rounds: the first on the route (ECO_IN 8_route, ECO_OUT 9_eco), the
 # next on the result of the one before.
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
@@ -100,6 +101,12 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 puts "eco: $buffered input ports buffered"
+
+# CLOCK LEAVES
+# Register clock pins above 60 ps at SS on the extracted wires get a buffer of their own:
+# the tree stage had estimated their leaf nets on M5, and sign-off read 104.2 ps at TT
+# on 74 pins of leaves routed on M2 and M3 (bank_signoff_o2).
+split_clock_leaves 60 BUFx12_ASAP7_75t_L
 
 # TIMING
 # Setup first, by cell changes only: no new buffer, so that the north band, where the

@@ -1,4 +1,5 @@
 source flow/top/corners.tcl
+source flow/clock_leaves.tcl
 read_corners {slow fast}
 set ::clock_tree_built 1
 read_stage 8_route
@@ -49,15 +50,21 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# CLOCK LEAVES
+# As in the bank, register clock pins above 60 ps at SS get a buffer of their own. The
+# stations' registers stand in rows along the banks' edges, and sign-off read 261.0 ps at
+# TT on 74 pins of such leaves (top_signoff_h).
+split_clock_leaves 60 BUFx12_ASAP7_75t_SL
+
 # TIMING
-# Setup by cell changes only, then hold with the delay cells. The inputs that run straight
-# to the banks are left out, as in the tree stage: with them, the repair found 8,002
-# endpoints, inserted 8,740 hold buffers (over the size check's limit of cells), left
-# -27.0 ps and took setup from -39.6 to -87.1 ps (top_eco_g, first run). Their hold at
-# the top is the bank's input budget (no minimum delay at its mean clock) against the
-# trunk's derate and the match's error, which the banks' constraints have to take.
+# Setup by cell changes only, then hold with the delay cells. TOP_ECO_STRAIGHT = 1 repairs
+# the inputs that run straight to the banks too. Their hold at the top is the bank's
+# input budget (no minimum delay at its mean clock) against the trunk's derate and the
+# match's error. In top_eco_g, with the banks' clocks matched by delay buffers, that
+# repair found 8,002 endpoints, inserted 8,740 hold buffers, left -27.0 ps and took setup
+# from -39.6 to -87.1 ps.
 repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10
-repair_hold
+repair_hold $::env(TOP_ECO_STRAIGHT)
 check_gate_enables
 report_stage "eco after repair"
 
@@ -104,7 +111,7 @@ global_connect
 
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 # Pinned, as in the route stage
-set_thread_count 10
+set_thread_count $::env(TOP_ROUTE_THREADS)
 set iterations {}
 if {$::env(TOP_ROUTE_ITERATIONS) ne ""} {
   set iterations [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]
