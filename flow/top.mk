@@ -6,6 +6,7 @@ BANK_VIEWS ?= build/bank/views
 BANK_LEF ?= $(BANK_VIEWS)/pool_bank.lef
 BANK_LIB ?= $(BANK_VIEWS)/pool_bank_ss.lib
 BANK_FAST_LIB ?= $(BANK_VIEWS)/pool_bank_ff.lib
+BANK_TYPICAL_LIB ?= $(BANK_VIEWS)/pool_bank_tt.lib
 BANK_GDS ?= build/bank/final.gds
 
 # FLOORPLAN SIZES (um)
@@ -21,7 +22,7 @@ TOP_PLACE_DENSITY ?= 0.60
 # an empty value lets it run to the end.
 TOP_BANK_LATENCY ?= 0
 TOP_ROUTE_ITERATIONS ?= 6
-TOP_ROUTE_THREADS ?= 10
+TOP_ECO_THREADS ?= 7
 TOP_ECO_STRAIGHT ?= 0
 
 TOP_VTS := L R SL
@@ -36,6 +37,7 @@ TOP_ENV = \
   SC_LEFS="$(foreach vt,$(TOP_VTS),$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   TOP_LIBS="$(call top_libs,SS)" \
   TOP_FAST_LIBS="$(call top_libs,FF)" \
+  TOP_TYPICAL_LIBS="$(call top_libs,TT)" \
   TOP_TAP_CELL=$(firstword $(call CELL_LIST,tap)) \
   TOP_DONT_USE="$(call CELL_LIST,dont_use)" \
   TOP_HOLD_CELLS="$(call CELL_LIST,hold_delay)" \
@@ -43,9 +45,10 @@ TOP_ENV = \
   BANK_LEF=$(BANK_LEF) \
   BANK_LIB=$(BANK_LIB) \
   BANK_FAST_LIB=$(BANK_FAST_LIB) \
+  BANK_TYPICAL_LIB=$(BANK_TYPICAL_LIB) \
   TOP_BANK_LATENCY=$(TOP_BANK_LATENCY) \
   TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  TOP_ECO_THREADS=$(TOP_ECO_THREADS) \
   TOP_ECO_STRAIGHT=$(TOP_ECO_STRAIGHT) \
   TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
   TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
@@ -135,6 +138,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/stream.py $(filter-out n
 	@TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) BANK_LEF=$(BANK_LEF) BANK_GDS=$(BANK_GDS) \
 	  klayout -zz -r flow/top/stream.py > $(TOP_BUILD)/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/stream.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/stream.log
+
+# VIEWS
+# The top's own abstract and timing views for the chip, one openroad session a corner as
+# in the bank, from the functional constraints without set_driving_cell.
+$(TOP_BUILD)/views/pool_%.lib: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) $(BANK_TYPICAL_LIB)
+	@mkdir -p $(TOP_BUILD)/views
+	@echo "top: views $* -> $(TOP_BUILD)/views/pool_$*.log"
+	@VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))) \
+	  $(TOP_OPENROAD) flow/top/views.tcl > $(TOP_BUILD)/views/pool_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/views/pool_$*.log; exit 1; }
+
+$(TOP_BUILD)/views/pool.lef: $(TOP_BUILD)/views/pool_ss.lib
+
+.PHONY: top-views
+top-views: $(TOP_BUILD)/views/pool.lef $(TOP_BUILD)/views/pool_ss.lib $(TOP_BUILD)/views/pool_tt.lib $(TOP_BUILD)/views/pool_ff.lib
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-early top-early-synth
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-image

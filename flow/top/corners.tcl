@@ -1,7 +1,9 @@
 # The stages after placement read both corners. define_corners must come before any
 # read_liberty, so setup.tcl is given no libraries and they are read here instead.
-set library_files [dict create slow $::env(TOP_LIBS) fast $::env(TOP_FAST_LIBS)]
-set bank_views [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB)]
+set library_files [dict create slow $::env(TOP_LIBS) fast $::env(TOP_FAST_LIBS) \
+  typical $::env(TOP_TYPICAL_LIBS)]
+set bank_views [dict create slow $::env(BANK_LIB) fast $::env(BANK_FAST_LIB) \
+  typical $::env(BANK_TYPICAL_LIB)]
 set ::env(TOP_LIBS) {}
 set ::env(BANK_LIB) {}
 source flow/top/setup.tcl

@@ -110,8 +110,8 @@ check_placement -verbose
 global_connect
 
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
-# Pinned, as in the route stage
-set_thread_count $::env(TOP_ROUTE_THREADS)
+# Pinned (TOP_ECO_THREADS), since the router's result depends on its thread count
+set_thread_count $::env(TOP_ECO_THREADS)
 set iterations {}
 if {$::env(TOP_ROUTE_ITERATIONS) ne ""} {
   set iterations [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]

@@ -1,0 +1,37 @@
+source flow/top/corners.tcl
+set corner $::env(VIEW_CORNER)
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set views $::env(TOP_BUILD)/views
+file mkdir $views
+
+# One corner a session. With several loaded, every view takes the slow corner's clock
+# to output, which hides hold misses in the chip.
+read_corners [list $corner]
+read_db $::env(TOP_BUILD)/final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+# write_timing_model counts the clock port's driving cell into every arc, so the view is
+# written from a copy of the functional constraints without set_driving_cell.
+set input [open constraints/pool.func.sdc]
+set output [open $views/pool.views.sdc w]
+foreach line [split [read $input] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+set ::clock_tree_built 1
+read_sdc $views/pool.views.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_BUILD)/final.spef
+
+# TIMING MODEL
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pool_$suffix -cell_name pool $views/pool_$suffix.lib
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/pool.lef
+}
