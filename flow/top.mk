@@ -9,6 +9,27 @@ BANK_FAST_LIB ?= $(BANK_VIEWS)/pool_bank_ff.lib
 BANK_TYPICAL_LIB ?= $(BANK_VIEWS)/pool_bank_tt.lib
 BANK_GDS ?= build/bank/final.gds
 
+# EARLY BANK VIEWS
+# The top is floorplanned, placed, clocked and routed against the bank's abstract from
+# placement and its timing views from global route, so that it runs beside the bank's
+# detailed route and ECO. The top's ECO and every stage after it read the final views,
+# and its hold repair takes up what the bank's latency moved. TOP_EARLY = 0 builds every
+# stage on the final views.
+TOP_EARLY ?= 1
+TOP_PLAN_STAGES = $(addprefix $(TOP_BUILD)/,2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb)
+ifeq ($(TOP_EARLY),1)
+TOP_PLAN_LEF = build/bank/abstract/pool_bank.lef
+TOP_PLAN_VIEWS = build/bank/early_views
+TOP_PLAN_TIMING = $(TOP_PLAN_VIEWS)/pool_bank_ss.lib $(TOP_PLAN_VIEWS)/pool_bank_ff.lib
+$(TOP_PLAN_STAGES): BANK_LEF = $(TOP_PLAN_LEF)
+$(TOP_PLAN_STAGES): BANK_LIB = $(TOP_PLAN_VIEWS)/pool_bank_ss.lib
+$(TOP_PLAN_STAGES): BANK_FAST_LIB = $(TOP_PLAN_VIEWS)/pool_bank_ff.lib
+$(TOP_PLAN_STAGES): BANK_TYPICAL_LIB = $(TOP_PLAN_VIEWS)/pool_bank_tt.lib
+else
+TOP_PLAN_LEF = $(BANK_LEF)
+TOP_PLAN_TIMING = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
+endif
+
 # FLOORPLAN SIZES (um)
 TOP_CHANNEL ?= 10
 TOP_END_MARGIN ?= 8
@@ -87,7 +108,7 @@ $(TOP_BUILD)/1_synth.v: $(PLATFORM_COPY)/config.mk $(TOP_SYNTH_FILES) constraint
 	cp build/synth_pool/reports/asap7/pool/top/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
 # PHYSICAL STAGES
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(BANK_LEF) flow/top/setup.tcl flow/top/floorplan.tcl constraints/pool.func.sdc
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_PLAN_LEF) flow/top/setup.tcl flow/top/floorplan.tcl constraints/pool.func.sdc
 	$(call top_stage,floorplan,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
@@ -99,14 +120,15 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/reports.tcl
 	$(call top_stage,place,5_place)
 
-# The later stages read the bank's timing views of both corners when they exist.
+# The ECO and the later stages read the bank's final timing views of both corners when
+# they exist.
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
 TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl constraints/pool.func.sdc
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_PLAN_TIMING) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_PLAN_TIMING)
 	$(call top_stage,grt,7_grt)
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/setup.tcl
