@@ -112,11 +112,9 @@ global_connect
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 # Pinned (TOP_ECO_THREADS), since the router's result depends on its thread count
 set_thread_count $::env(TOP_ECO_THREADS)
-set iterations {}
-if {$::env(TOP_ROUTE_ITERATIONS) ne ""} {
-  set iterations [list -droute_end_iter [expr {$::env(TOP_ROUTE_ITERATIONS) - 1}]]
-}
-detailed_route {*}$iterations \
+# Up to 20 iterations, as in the bank's ECO, since the late ones take seconds with few
+# markers left. The route stage's cap of six left 3 markers (top_route_k).
+detailed_route -droute_end_iter 19 \
   -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set drc [open $reports/9_eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $drc]]
