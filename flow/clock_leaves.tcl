@@ -1,9 +1,12 @@
 # CLOCK LEAVES
 # Sign-off bounds the slew at every register's clock pin at the typical corner. The tree
 # stage estimates clock wires on M5, but the router takes leaf nets down to M2 and M3,
-# so a leaf whose registers stand in a long row comes out slow. Each such leaf gets a
-# second buffer beside its slow pins, which it then drives alone. The limit is read at
-# the slow corner, the only one loaded with the late figures here.
+# so a leaf whose registers stand in a long row comes out slow. The slow pins of such a
+# leaf move to a copy of its buffer, placed beside them and fed from the same net, so that
+# their clock keeps its depth in the tree. A buffer below the leaf instead clocked them
+# up to 66 ps after the bank's mean (port skew, bank_signoff_p2). A leaf that a clock gate
+# drives gets a buffer below it. The limit is read at the slow corner, the only one
+# loaded with the late figures here.
 proc split_clock_leaves {limit master} {
   set block [ord::get_db_block]
   set slow_pins [dict create]
@@ -32,20 +35,30 @@ proc split_clock_leaves {limit master} {
     set y [expr {round($y / [llength $iterms])}]
     set worst [tcl::mathfunc::max {*}[lmap entry [dict get $slow_pins $net_name] { lindex $entry 1 }]]
 
+    set leaf [[lindex $iterms 0] getNet]
+    set input $leaf
+    set copy $master
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+      set copy [[[$driver getInst] getMaster] getName]
+    }
+
     incr count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_split_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $copy] clock_leaf_split_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block clock_leaf_split_${count}_output]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $output
     }
-    puts [format "clock leaves: %s, %d pins up to %.1f ps, buffered at (%.1f, %.1f) um" \
-      $net_name [llength $iterms] $worst [um $x] [um $y]]
+    puts [format "clock leaves: %s, %d pins up to %.1f ps, %s %s at (%.1f, %.1f) um" \
+      $net_name [llength $iterms] $worst [expr {$input eq $leaf ? "below it" : "beside its driver"}] \
+      $copy [um $x] [um $y]]
   }
 
   puts "clock leaves: $count leaf nets split at $limit ps"
