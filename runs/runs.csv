@@ -84,3 +84,7 @@ top_cts_h,pool,cts,-140.0,-496.3,-15.8,,,7050.5
 top_grt_h,pool,grt,-165.4,-409.7,-68.3,0,,7092.9
 top_route_h,pool,route,-34.7,-462.3,-91.4,,0,7092.9
 top_signoff_h,pool,signoff,-34.7,-462.3,-92.2,,0,7092.9
+bank_route_p,pool_bank,route,-138.6,-104934.5,-5.0,,16,8254.0
+bank_eco_p,pool_bank,eco,-12.2,-31.2,0.0,,0,8272.4
+bank_eco_p2,pool_bank,eco,-37.9,-539.0,0.0,,0,8275.3
+bank_signoff_p2,pool_bank,signoff,-37.9,-539.0,-0.05,,0,8275.3
