@@ -10,12 +10,13 @@ BANK_TYPICAL_LIB ?= $(BANK_VIEWS)/pool_bank_tt.lib
 BANK_GDS ?= build/bank/final.gds
 
 # EARLY BANK VIEWS
-# The top is floorplanned, placed, clocked and routed against the bank's abstract from
-# placement and its timing views from global route, so that it runs beside the bank's
-# detailed route and ECO. The top's ECO and every stage after it read the final views,
-# and its hold repair takes up what the bank's latency moved. TOP_EARLY = 0 builds every
-# stage on the final views.
-TOP_EARLY ?= 1
+# TOP_EARLY = 1 floorplans, places, clocks and routes the top against the bank's abstract
+# from placement and its timing views from global route, so that it runs beside the bank's
+# detailed route and ECO; the ECO and every later stage read the final views. The bank's
+# latency then grew by 40 ps at SS and 19 ps at FF from the early views to the final
+# ones, and the trunk matched to the early views clocked the banks 41 to 77 ps after
+# their port registers at FF (top_route_k), so by default every stage reads the final views.
+TOP_EARLY ?= 0
 TOP_PLAN_STAGES = $(addprefix $(TOP_BUILD)/,2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb)
 ifeq ($(TOP_EARLY),1)
 TOP_PLAN_LEF = build/bank/abstract/pool_bank.lef
@@ -140,8 +141,9 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/clock_lea
 	$(call top_stage,eco,9_eco)
 
 # The final stage also writes final.def, final.v, final.spef, final.rpt and the picture.
-# TOP_FINAL_FROM names the stage it reads: the route by default, or 9_eco, the ECO stage,
-# which is not yet in the chain (see flow/top/eco.tcl and runs/top_eco_g.rst).
+# TOP_FINAL_FROM names the stage it reads: the route by default, or 9_eco, the ECO stage.
+# The ECO is kept out of the chain: its hold repair put delay cells on an input's stem that
+# also feeds a clock gate's enable, and took setup to -202.4 ps (top_route_k).
 TOP_FINAL_FROM ?= 8_route
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb flow/top/final.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
 	$(call top_stage,final,final)

@@ -62,7 +62,7 @@ split_clock_leaves 60 BUFx12_ASAP7_75t_SL
 # input budget (no minimum delay at its mean clock) against the trunk's derate and the
 # match's error. In top_eco_g, with the banks' clocks matched by delay buffers, that
 # repair found 8,002 endpoints, inserted 8,740 hold buffers, left -27.0 ps and took setup
-# from -39.6 to -87.1 ps.
+# from -39.6 to -87.1 ps; in top_eco_kb it inserted 10,023 and left -57.6 ps.
 repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10
 repair_hold $::env(TOP_ECO_STRAIGHT)
 check_gate_enables
