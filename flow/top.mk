@@ -15,7 +15,9 @@ BANK_GDS ?= build/bank/final.gds
 # detailed route and ECO; the ECO and every later stage read the final views. The bank's
 # latency then grew by 40 ps at SS and 19 ps at FF from the early views to the final
 # ones, and the trunk matched to the early views clocked the banks 41 to 77 ps after
-# their port registers at FF (top_route_k), so by default every stage reads the final views.
+# their port registers at FF (top_route_k). The placement abstract's obstructions also stop
+# about 1 um short of the routed bank's edges on M1 to M6, where six top wires then shorted
+# into the banks. So by default every stage reads the final views.
 TOP_EARLY ?= 0
 TOP_PLAN_STAGES = $(addprefix $(TOP_BUILD)/,2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb)
 ifeq ($(TOP_EARLY),1)
