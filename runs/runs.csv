@@ -88,3 +88,8 @@ bank_route_p,pool_bank,route,-138.6,-104934.5,-5.0,,16,8254.0
 bank_eco_p,pool_bank,eco,-12.2,-31.2,0.0,,0,8272.4
 bank_eco_p2,pool_bank,eco,-37.9,-539.0,0.0,,0,8275.3
 bank_signoff_p2,pool_bank,signoff,-37.9,-539.0,-0.05,,0,8275.3
+top_cts_k,pool,cts,-165.2,-298.6,-25.5,,,6848.3
+top_grt_k,pool,grt,-187.8,-190.9,-88.3,0,,6914.9
+top_route_k,pool,route,-76.0,-1696.6,-115.7,,3,6914.9
+top_eco_k,pool,eco,-202.4,-3156.2,-107.4,,0,7093.5
+top_signoff_k,pool,signoff,-222.9,,-90.5,,5,7093.5

@@ -77,39 +77,30 @@ Repository
 | flow/ | technology setup, cell lists, synthesis settings and our own Tcl stages by level |
 | scripts/ | our own checks: floorplan and scan targets, four-state simulation, scan shift, SLVT share, flat timing, RC fit and correlation, stage margins |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| runs/ | the runs table, run records and layout pictures; signoff.csv is written by `signoff run --record` (the figures of bank_signoff_m and top_signoff_f) |
+| runs/ | the runs table, run records and layout pictures; signoff.csv is written by `signoff run --record` (the figures of bank_signoff_p2 and top_signoff_h; the later run top_signoff_k wrote its own, which were set back since it is not the top of record) |
 | tests/cases/ | testbenches of our own checks |
 
 Status
 ------
 
-This pass (commits `07ee1d0` to this one): the bank's ECO now runs in two rounds in the chain to the final stage (bank_eco_o, bank_eco_o2; runs/bank_eco_o.rst), and its whole run bank_signoff_o2 closes bank routing, LVS, electrical and hold. The top was rebuilt with its south-edge pins clear of the M5 straps, a trunk of 50 um stages and 10-sink clusters (top_route_h; runs/top_route_h.rst); its whole run top_signoff_h closes top routing, DRC and LVS. The top's ECO stage was tried on top_route_f with bank-clock matching by delay buffers, which cannot match both corners (runs/top_eco_g.rst), and has not run in its present form. Where the older lines below disagree with this paragraph and with signoff/pending, those two are current; the bank's figures below from bank_signoff_m and the top's from top_signoff_f are superseded by bank_signoff_o2 and top_signoff_h. Own checks (scan shift, SLVT share, flat timing, RC correlation, stage margins) were not run again on these layouts.
+This pass (commits `06da7fd` to this one) rebuilt both levels on a new machine. The bank's ECO now gives each clock leaf with pins over 60 ps at SS a buffer of its own, which closed the bank's clock-pin slew (bank_signoff_p2, runs/bank_eco_p.rst). The top, built on the new bank's early views with its ECO in the chain, came out worse than top_route_h and was not adopted (runs/top_route_k.rst). signoff/pending holds the current open items; where an older record disagrees with it, the pending list is current.
 
 Closed:
 
 - Specification, interface, bank and top chapters, review table with the plan's ten findings and five cases of a second review.
-- Full RTL of both levels at full size, with `LINE_BUFFERS` = 3, frozen at `62fdabe`. The bank registers its fill inputs, every 512-bit stage has a clock gate per lane pair (the S3 data stage a load enable), and the top has a skid register behind the next-level request register.
-- Reference model, testbench with 100% line and branch coverage at both levels in CI, and both protocol models. The bench now drives `rst_n` low at time 0 as an event, so that the asynchronous clears act before the first clock edge; started low, gate-level runs of the top stopped at time 0 on an assertion that sampled random start values (top_route_e).
-- Constraints by level and mode, technology setup with cell lists, synthesis, the bank's own stages from floorplan to GDS and views, an ECO stage for the routed bank (`make bank-eco`, not in the chain to the final stage), and the top's stages from floorplan to GDS.
-- The bank rebuilt from its RTL through every stage (bank_route_m): a tie cell for each tie load, hold repair with the kit's delay cells, scan chains restitched by clock leaf after the tree, seven routing iterations that leave 16 markers (5,437 in bank_route_j), extraction, GDS and one timing view per corner, each in its own session.
-- The bank's whole sign-off run on that layout (bank_signoff_m). Lock, placement, grid, size, structure, design, crossings, parasitics, corners, equivalence, macros, the final netlist against the RTL, bench, coverage, exceptions, constraints, SDC, power, gate-level simulation, IR drop (0.68%) and mutants pass; DRC finds nothing on the 40 windows that its deck ran on, so its pending row is gone; routing, LVS, slack, clocks and electrical stay open with their rows in signoff/pending. The port-register skew and the reset synchronizer's set-pin slew of bank_signoff_j are gone.
-- The top routed for the first time (top_route_e: 50 markers after six iterations, 8,555 in the second iteration of top_route_b) and built again on the bank's final abstract and views (top_route_f).
-- Own checks, each seen to fail on a bad input: floorplan and scan targets (CI), four-state simulation, scan shift through every chain, SLVT share, flat timing, RC fit and correlation, stage margins. On bank_route_m scan shift passes through its four chains of 3,010 and 3,011 flops (3,267 cycles) and the SLVT share is 10.3%; the four-state simulation passes (385 cycles). On top_route_f scan shift passes through the top's 40 chains (the longest of 1,455 flops, 1,711 cycles), the bank chains included through a stub of the bank, and the SLVT share is 6.9% of 42,666 cells.
+- Full RTL of both levels at full size, with `LINE_BUFFERS` = 3, frozen at `62fdabe`.
+- Reference model, testbench with 100% line and branch coverage at both levels in CI, and both protocol models.
+- Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS, with the bank's two ECO rounds in the chain, its views one corner a session, and the top's own views (`make top-views`, one corner a session; written once on top_route_k's layout and not judged by sign-off).
+- Bank (bank_signoff_p2): lock, placement, size, grid, structure, design, LVS, equivalence, crossings, electrical, parasitics, corners, macros, coverage, bench, exceptions, constraints, SDC, power, the final netlist against the RTL, routing, IR drop (0.68%), gate-level simulation, DRC and mutants pass, and so does the clock-pin slew (53.8 ps at TT).
+- Top (top_signoff_h, on bank_eco_o2's views): 20 checks pass as well as routing, DRC and LVS.
+- Own checks, each seen to fail once on a bad input. On bank_eco_p2: scan shift passes through its four chains (3,011 flops, 3,267 cycles) and the SLVT share is 11.3%. On top_route_k: scan shift passes through the top's 40 chains (the longest of 1,455 flops, 1,711 cycles), the bank chains through a stub of the bank.
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup: -138.6 ps at SS on 1,650 endpoints (bank_signoff_m). The worst paths are captured or launched behind clock gates whose branches the tree stage balanced on placement estimates: after routing they sit 83 to 86 ps away from the register tree (the spill select into the message register, the tag compare into the S3 data registers). The ECO stage repaired setup to -12.2 ps and hold to 0.0 ps, but its detailed route failed three times (bank_eco_m): with only the changed nets unwired, the router found guides that reach no pin on about 9,600 nets, most of them untouched, and crashed. The stage now routes every net again along its guides: that run left no router marker, and extracted it gives setup -77.7 ps (TNS -4,690 ps against -104,935 ps) and hold -0.0 ps (bank_eco_m4). It is not yet in the chain to the final stage and has not been signed off.
-- Bank hold: -4.2 ps at FF on 9 endpoints.
-- Bank clocks: clock-pin slew of 99.7 ps at TT against 60 on 79 of 12,045 pins, on leaf nets whose registers lie up to 40 um apart. The tree stage estimates clock wires on M5, but the router routes leaf nets on the signal layers, M2 and M3 among them. A tree with a 20 um cluster diameter (bank_grt_n, a trial through global route, not kept) left 91 pins over 60 ps in the global route's estimate (92 without) and raised the worst to 208 ps, though setup at global route came out at -58.9 ps against -88.8 ps.
-- Bank electrical: 39 pins over the slew limit at SS, the clock-gate enables of `u_misses.g_fill[2]` (341 ps against 320); five inputs meet logic without a buffer.
-- Bank routing and LVS: 4 router violations at 2 places, one of them an M2 short that LVS counts.
-- Top hold: -139.7 ps at SS and -138.6 ps at FF, at bank inputs fed straight from the top's ports (top_signoff_f). After routing the trunk clocks the banks' registers 12 to 114 ps after the top's port registers: its first branches take M2 and M3 in the global route although clock nets are given M4 to M7, and the tree stage's estimate of the trunk (225 ps to the bank pins at FF) is far below the routed delay (about 410 ps in top_route_e). The top's hold repair leaves inputs that run straight to bank pins to the banks.
-- Top setup: -29.3 ps at SS on 96 endpoints, in the arbiter.
-- Top electrical: 191 pins over the slew limit at SS; 9,209 ports meet logic with no buffer, and a buffer for each would take the top's own logic past the size check's 45,000 cells.
-- Top IR drop: 6.32% on VDD and 6.23% on VSS against 2%, inside the banks; the banks' supply comes down to their M6 pins through M7 straps of 0.544 um on a 10.8 um pitch.
-- Top routing, DRC and LVS: 55 router markers, 20 DRC violations on the deck's 407 windows and 3 LVS shorts, all but two markers at the next-level channel pins of the south edge, which stand closer than the router can reach them next to the lowest VSS rail and the M5 strap ends.
-- The top's own logic has 42,666 standard cells after routing (3,882 of them hold delay cells), against the specification's planned 15,000 and its limit of 30,000.
-- Top clocks: clock-pin slew of 169.8 ps at TT against 60 on 67 of 10,233 pins, and port-register skew of 57.1 ps at SS against 47.2 on 179 of 650 port registers, at the stations' fill-data registers.
-- The top's whole sign-off run (top_signoff_f) also keeps the bank's failure (levels) and the copy workload's goal open.
-- Flat timing across the hierarchy fails on top_route_f with bank_route_m, one corner a session: setup -193.2 ps and hold -99.6 ps at SS, hold -93.8 ps at FF; across a bank boundary, register to register, setup -193.2 ps at SS and hold -87.6 ps at FF (`make flat-timing`). RC correlation fails on bank_route_m: 18 of its 1,000 worst paths differ by more than 5% between global route and extraction (277 on bank_route_j). The stage margins fail on bank_route_m, since every stage's slack lies below its written margin.
-- Copy workload with clean victims reaches 470 fills per kcycle against 500 (listed in signoff/pending).
+- Bank slack: setup -37.9 ps at SS on 116 endpoints, on paths between the register tree and the clock gates' branches, and a hold miss of 0.05 ps at FF on one register-file write-data pin (bank_signoff_p2).
+- Bank port-register skew: 66.4 ps at SS on 64 port registers. The ECO's buffer below each slow leaf clocks the moved registers a stage late. The split now copies the leaf's own buffer instead (commit `e033987`); its run bank_eco_q has not had a whole sign-off run.
+- Top slack: setup -34.7 ps and hold -92.2 ps at SS and -77.3 ps at FF (top_signoff_h). The hold misses are at scan-in pins and at inputs that run straight into the banks, whose clocks arrive after their port registers. The top's register tree spreads its arrivals over about 150 ps at SS, and its ECO's hold repair then breaks the setup of a clock gate's enable that shares an input's stem (top_route_k).
+- Top IR drop 6.32% on VDD and 6.24% on VSS at the banks' centres, clock-pin slew of 261.0 ps at TT on 74 pins and port skew on one register, 238 slew pins and 9,209 ports without a buffer, the levels check, and the copy workload's 470 fills per kcycle against 500 (top_signoff_h).
+- The top built this pass (top_signoff_k, runs/top_route_k.rst) fails macros, LVS and DRC over the banks, because it was routed on the bank's placement abstract, and misses setup by 222.9 ps. Its ECO took the slew misses from 238 pins to 9 and the slow clock pins from 74 to 34.
+- The top's own logic has 44,134 standard cells after routing against the specification's limit of 30,000, and 34,787 synthesized.
+- RC correlation fails on bank_eco_p2 (16 of 1,000 paths beyond 5%), and the stage margins fail (5 of 5). Flat timing across the hierarchy fails on top_route_k with bank_eco_p2: setup -315.0 ps and hold -26.3 ps at SS, hold -50.3 ps at FF; across a bank boundary, register to register, setup -108.7 ps at SS and hold -22.6 ps at FF. The four-state simulation passes (385 cycles).
