@@ -61,5 +61,10 @@ What it decided
 ---------------
 
 - The clock-pin slew is closed at the bank's level. The buffer below each slow leaf costs the moved registers one buffer stage and the wire to it, which put 64 port registers of the replay data pairs 59 to 66 ps after the mean at SS, so port skew is open instead.
-- The split now copies the leaf's own buffer beside the slow pins and feeds it from the leaf buffer's input net, so that those registers keep their depth in the tree (commit ``e033987``). It runs in bank_eco_q (runs/bank_eco_q.rst).
+- The split now copies the leaf's own buffer beside the slow pins and feeds it from the leaf buffer's input net, so that those registers keep their depth in the tree (commit ``e033987``).
+
+Copied leaf buffers (bank_eco_q, stopped)
+-----------------------------------------
+
+The ECO of commit ``e033987`` ran on the same route in build/bank_q. Its first round split the same 11 leaves, each beside its driver (BUFx12 or BUFx16f), repaired to setup -12.2 ps and hold 0.0 ps, and routed clean (28,643 / 6,711 / 5,585 / 348 / 31 / 1 / 1 / 0 markers). The second round found no leaf over the limit and repaired to setup +0.3 ps and hold 0.1 ps on the extracted wires (-69.1 ps and -3.9 ps before). Its route was stopped in the second iteration for lack of time, so this variant has no final database, views or sign-off run, and its effect on port skew is not known.
 - The hold miss of 0.05 ps at FF is on a register-file write-data pin, which the ECO's hold repair had seen met.
