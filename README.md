@@ -98,7 +98,7 @@ Closed:
 Open (each miss stands in signoff/pending):
 
 - Bank slack: setup -37.9 ps at SS on 116 endpoints, on paths between the register tree and the clock gates' branches, and a hold miss of 0.05 ps at FF on one register-file write-data pin (bank_signoff_p2).
-- Bank port-register skew: 66.4 ps at SS on 64 port registers. The ECO's buffer below each slow leaf clocks the moved registers a stage late. The split now copies the leaf's own buffer instead (commit `e033987`); its run bank_eco_q has not had a whole sign-off run.
+- Bank port-register skew: 66.4 ps at SS on 64 port registers. The ECO's buffer below each slow leaf clocks the moved registers a stage late. The split now copies the leaf's own buffer instead (commit `e033987`); its run bank_eco_q routed its first round clean and was stopped in the second, so it has no sign-off run.
 - Top slack: setup -34.7 ps and hold -92.2 ps at SS and -77.3 ps at FF (top_signoff_h). The hold misses are at scan-in pins and at inputs that run straight into the banks, whose clocks arrive after their port registers. The top's register tree spreads its arrivals over about 150 ps at SS, and its ECO's hold repair then breaks the setup of a clock gate's enable that shares an input's stem (top_route_k).
 - Top IR drop 6.32% on VDD and 6.24% on VSS at the banks' centres, clock-pin slew of 261.0 ps at TT on 74 pins and port skew on one register, 238 slew pins and 9,209 ports without a buffer, the levels check, and the copy workload's 470 fills per kcycle against 500 (top_signoff_h).
 - The top built this pass (top_signoff_k, runs/top_route_k.rst) fails macros, LVS and DRC over the banks, because it was routed on the bank's placement abstract, and misses setup by 222.9 ps. Its ECO took the slew misses from 238 pins to 9 and the slow clock pins from 74 to 34.
