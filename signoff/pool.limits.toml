@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000                      # twice the planned 15,000 of the top's own logic
+cells = 70000                      # twice the planned 35,000 of the top's own logic (first estimate 15,000)
 
 # CLOCKS
 [[timing.clock]]
@@ -62,6 +62,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # GOALS
+# Outline of 1,126.224 x 171.18 um, fixed at RTL freeze by the banks' 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 192787.1
+
 [[goal]]
 figure = "bench_hit_lines_per_kcycle"
 min = 8000

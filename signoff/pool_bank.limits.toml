@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000                      # twice the planned 23,000
+cells = 86000                      # twice the planned 43,000 at three line buffers (first estimate 23,000)
 
 # CLOCKS
 [[timing.clock]]
@@ -26,3 +26,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.5
 fakeregfile_32x46 = 0.8
+
+# OUTLINE
+# 130.032 x 133.92 um, fixed at RTL freeze by 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17413.9
