@@ -1,7 +1,7 @@
 RC ?= build/rc
 RC_DB ?= $(BANK)/final.odb
 RC_THREADS ?= 8
-RC_OPENROAD = RC_BUILD=$(RC) RC_DB=$(RC_DB) RC_THREADS=$(RC_THREADS) openroad -no_splash -exit -threads $(RC_THREADS)
+RC_OPENROAD = RC_BUILD=$(RC) RC_DB=$(RC_DB) RC_RUN="$(RC_RUN)" RC_THREADS=$(RC_THREADS) openroad -no_splash -exit -threads $(RC_THREADS)
 
 # RC FIT AND CORRELATION
 # The database is no prerequisite, so that a missing one fails the check instead of
@@ -10,6 +10,23 @@ RC_OPENROAD = RC_BUILD=$(RC) RC_DB=$(RC_DB) RC_THREADS=$(RC_THREADS) openroad -n
 rc-fit:
 	mkdir -p $(RC)
 	$(RC_OPENROAD) -log $(RC)/rc_fit.log scripts/rc_fit.tcl
+
+# The top fits M7 on its own routed database and takes the other layers from the bank.
+RC_TOP ?= build/rc_top
+RC_TOP_DB ?= build/top/final.odb
+rc-fit-top: rc-fit
+	mkdir -p $(RC_TOP)
+	RC_LEVEL=pool RC_BASE_FIT=$(RC)/layer_rc.tcl RC_BUILD=$(RC_TOP) RC_DB=$(RC_TOP_DB) RC_RUN="$(RC_TOP_RUN)" \
+	  RC_THREADS=$(RC_THREADS) openroad -no_splash -exit -threads $(RC_THREADS) -log $(RC_TOP)/rc_fit.log scripts/rc_fit.tcl
+
+# FITTED TABLES
+# The files under flow/rc are generated here and committed; every stage of both levels
+# sources its own. RC_RUN and RC_TOP_RUN name the runs that they were fitted on.
+rc-tables: rc-fit rc-fit-top
+	cp $(RC)/layer_rc.tcl flow/rc/pool_bank.tcl
+	cp $(RC)/layer_rc.txt flow/rc/pool_bank.txt
+	cp $(RC_TOP)/layer_rc.tcl flow/rc/pool.tcl
+	cp $(RC_TOP)/layer_rc.txt flow/rc/pool.txt
 
 rc-correlation: rc-fit
 	$(RC_OPENROAD) -log $(RC)/rc_correlation.log scripts/rc_correlation.tcl
@@ -29,4 +46,4 @@ stage-margins-derive: rc-fit
 	python3 scripts/stage_margins.py derive --signoff $(RC)/slacks_route.csv \
 	  --stage place=$(RC)/slacks_place.csv --stage cts=$(RC)/slacks_cts.csv --stage grt=$(RC)/slacks_grt.csv
 
-.PHONY: rc-fit rc-correlation stage-margins stage-margins-derive
+.PHONY: rc-fit rc-fit-top rc-tables rc-correlation stage-margins stage-margins-derive

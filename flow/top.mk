@@ -120,13 +120,13 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl
 	$(call top_stage,scan,4_scan)
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/reports.tcl
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/chains.tcl flow/top/reports.tcl flow/rc/pool.tcl
 	$(call top_stage,place,5_place)
 
 # The ECO and the later stages read the bank's final timing views of both corners when
 # they exist.
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
-TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl constraints/pool.func.sdc
+TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl flow/rc/pool.tcl constraints/pool.func.sdc
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_PLAN_TIMING) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)

@@ -3,7 +3,8 @@ set_thread_count [expr {[info exists ::env(RC_THREADS)] ? $::env(RC_THREADS) : 8
 set rc [expr {[info exists ::env(RC_BUILD)] ? $::env(RC_BUILD) : "build/rc"}]
 set database [expr {[info exists ::env(RC_DB)] ? $::env(RC_DB) : "$build/final.odb"}]
 set spef [expr {[info exists ::env(RC_SPEF)] ? $::env(RC_SPEF) : "$rc/rcx.spef"}]
-set layer_rc [expr {[info exists ::env(RC_LAYERS)] ? $::env(RC_LAYERS) : "$rc/layer_rc.tcl"}]
+# The values that the flow estimates with, unless RC_LAYERS names a fresh fit
+set layer_rc [expr {[info exists ::env(RC_LAYERS)] ? $::env(RC_LAYERS) : "flow/rc/pool_bank.tcl"}]
 set report [expr {[info exists ::env(RC_REPORT)] ? $::env(RC_REPORT) : "$rc/rc_correlation.rpt"}]
 
 proc fail {message} {

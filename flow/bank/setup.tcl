@@ -78,12 +78,13 @@ proc by_index {insts} {
   return $ordered
 }
 
-# Wire parasitics for placement. The clock goes on M5, which the platform's single
-# clock estimate (51 ohm/um) overstates by more than two times.
+# Wire parasitics of every estimate: the per-layer values and the signal and clock
+# averages fitted to the extracted bank (flow/rc/pool_bank.tcl, from make rc-tables). The
+# platform's figures had put the bank's slack 185 ps better at placement than at sign-off.
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source flow/rc/pool_bank.tcl
   set_routing_layers -signal M2-M6 -clock M4-M6
 }
 

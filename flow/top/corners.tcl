@@ -34,8 +34,9 @@ proc read_corners {corners} {
 }
 
 # WIRE ESTIMATES
+# Per-layer values and the top's own signal and clock averages, fitted to extraction
 proc set_wire_estimates {} {
-  set_wire_rc -clock -layer M5
+  source flow/rc/pool.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

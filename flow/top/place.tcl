@@ -4,9 +4,7 @@ set block [ord::get_db_block]
 set_dont_use $::env(TOP_DONT_USE)
 
 # WIRE ESTIMATES
-# Clock nets are estimated on M5, whose resistance is well under the
-# platform's single clock figure.
-set_wire_rc -clock -layer M5
+source flow/rc/pool.tcl
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 # GLOBAL PLACEMENT
