@@ -355,48 +355,28 @@ The next paths to watch are the S3 read data to the S4 register at the north edg
 Measured timing
 ~~~~~~~~~~~~~~~
 
-Both levels have been placed and read at SS with the 30 ps uncertainty and the 5% derates of the functional constraints. The bank also has a clock tree and a global route on the frozen RTL. Placement figures use ideal clocks. The bank's figures rest on the register files' typical-only view and are estimates. In the top the banks are black boxes, so no path into or out of a bank is timed there.
+Both levels have been routed, extracted and read by whole sign-off runs at SS, TT and FF with the 30 ps uncertainty and the 5% derates of the functional constraints. The bank's figures rest on the register files' typical-only view and are estimates, and the top's rest on the bank's timing views.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - level and stage
-     - WNS (ps)
-     - TNS (ps)
-     - worst path
-   * - bank_grt_c
-     - ``pool_bank``, global route, RTL before the fill input registers
-     - -249.9
-     - -108,892
-     - ``dn_fill_valid`` through the install arbitration, and the enables of the 512-bit stages' clock gates
-   * - bank_place_g
-     - ``pool_bank``, placement, frozen RTL
-     - -36.5
-     - -16,633
-     - the S2 hit decision into the S3 data register's load enable (fan-out 512), with ideal clocks
-   * - bank_cts_f
-     - ``pool_bank``, clock tree, frozen RTL
-     - -26.4
-     - -3,889
-     - the S2 steer into the data macro's read address
-   * - bank_grt_h
-     - ``pool_bank``, global route, frozen RTL
-     - -36.0
-     - -13,960
-     - the enable of a lane-valid clock gate (``u_lanes.g_line[119]``)
-   * - top_place
-     - ``pool``, global route, RTL before the skid register
-     - -46.6
-     - -2,295.6
-     - ``nl_req_ready`` to the arbiter's input slices
-   * - top_place_c
-     - ``pool``, placement, frozen RTL
-     - +124.7
-     - 0
-     - ``rst_n`` to the banks' reset pins; worst register path +235.0
+     - level
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst setup path
+   * - bank_signoff_p2
+     - ``pool_bank``, after two ECO rounds
+     - -37.9 at SS, 116 endpoints
+     - -0.05 at FF, 1 endpoint
+     - ``u_control.s2_bypass`` into the read address of a data register file
+   * - top_signoff_h
+     - ``pool`` on bank_eco_o2's views
+     - -34.7 at SS, 23 endpoints
+     - -92.2 at SS, -77.3 at FF
+     - ``up_occ_dec_space`` of bank 7 into its station's ``centre_dec``
 
-The fill input registers and the clock gate per lane pair removed the two groups of misses of bank_grt_c (see the run record bank_gates). The S3 data stage has a load enable in place of a gate, since its load is the S2 hit decision, which is too late for a gate clocked ahead of its registers. The remaining setup misses are the S2 steer and the late S2 decisions, and they are within 4% of the period after global route. Hold is not met: the bank misses by 142 ps at FF after global route without hold buffers, and a repair after the tree congested the global route (bank_grt_hold).
+The bank's setup misses lie between the register tree and the clock gates' branches, which the tree stage balanced on placement estimates, and the ECO took them from -138.6 ps by cell changes only (bank_eco_p). The top's hold misses are at the scan-in pins of the stations' flops and at inputs that run straight into the banks, whose registers are clocked 15 to 52 ps after the top's port registers at FF. The open items and their causes stand in the pending list.
 
 Area
 ~~~~
@@ -556,14 +536,14 @@ Stage margins
 
 Each level has a written setup margin for placement, clock tree and global route, and a hold margin from the clock tree on. A stage passes when its worst slack is at least its margin. The margins are set from a routed run of the level. For the 1,000 worst endpoints we take each endpoint's slack at the end of the stage minus its extracted slack at sign-off, at SS for setup and at FF for hold. The margin is the largest loss, rounded up to 5 ps. The signed-off run must meet every margin, and its routed slack must land inside the margin of each earlier stage.
 
-No level has been routed yet, so no margin has been set and none has been checked. The margin table is handed off when they are.
+The bank's margins were set from the routed bank bank_eco_p2, whose estimates still used the platform's wire figures: 185 ps of setup at placement, 105 ps at the clock tree and 20 ps at global route, and 70 and 10 ps of hold at the tree and global route. That run misses all five, because its own stages were built to no margin. The top has no margins yet. Both levels get theirs again from the first routed run whose stages estimate with the fitted wires below.
 
 RC correlation
 --------------
 
 Placement and global route estimate wires from a per-layer R and C. We fit these to OpenRCX extraction of the routed banks, layer by layer, from the nets whose length lies mostly on one layer, and clock wires separately, because the platform's clock estimate (51 ohm/um) is far above M5's 19. M7 is fitted on the routed top, since the banks do not use it. The target is a global-route delay within 5% of the extracted delay on each of the 1,000 worst paths. It must hold on the final run, and the correlation report goes with the RC table.
 
-The correlation has not been run, because no bank has been routed and extracted yet. Until then placement and global route use the platform's figures.
+The fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on, and no routed run has used them yet.
 
 Technology setup
 ----------------

@@ -9,30 +9,6 @@ BANK_FAST_LIB ?= $(BANK_VIEWS)/pool_bank_ff.lib
 BANK_TYPICAL_LIB ?= $(BANK_VIEWS)/pool_bank_tt.lib
 BANK_GDS ?= build/bank/final.gds
 
-# EARLY BANK VIEWS
-# TOP_EARLY = 1 floorplans, places, clocks and routes the top against the bank's abstract
-# from placement and its timing views from global route, so that it runs beside the bank's
-# detailed route and ECO; the ECO and every later stage read the final views. The bank's
-# latency then grew by 40 ps at SS and 19 ps at FF from the early views to the final
-# ones, and the trunk matched to the early views clocked the banks 41 to 77 ps after
-# their port registers at FF (top_route_k). The placement abstract's obstructions also stop
-# about 1 um short of the routed bank's edges on M1 to M6, where six top wires then shorted
-# into the banks. So by default every stage reads the final views.
-TOP_EARLY ?= 0
-TOP_PLAN_STAGES = $(addprefix $(TOP_BUILD)/,2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb)
-ifeq ($(TOP_EARLY),1)
-TOP_PLAN_LEF = build/bank/abstract/pool_bank.lef
-TOP_PLAN_VIEWS = build/bank/early_views
-TOP_PLAN_TIMING = $(TOP_PLAN_VIEWS)/pool_bank_ss.lib $(TOP_PLAN_VIEWS)/pool_bank_ff.lib
-$(TOP_PLAN_STAGES): BANK_LEF = $(TOP_PLAN_LEF)
-$(TOP_PLAN_STAGES): BANK_LIB = $(TOP_PLAN_VIEWS)/pool_bank_ss.lib
-$(TOP_PLAN_STAGES): BANK_FAST_LIB = $(TOP_PLAN_VIEWS)/pool_bank_ff.lib
-$(TOP_PLAN_STAGES): BANK_TYPICAL_LIB = $(TOP_PLAN_VIEWS)/pool_bank_tt.lib
-else
-TOP_PLAN_LEF = $(BANK_LEF)
-TOP_PLAN_TIMING = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
-endif
-
 # FLOORPLAN SIZES (um)
 TOP_CHANNEL ?= 10
 TOP_END_MARGIN ?= 8
@@ -47,7 +23,6 @@ TOP_PLACE_DENSITY ?= 0.60
 TOP_BANK_LATENCY ?= 0
 TOP_ROUTE_ITERATIONS ?= 6
 TOP_ECO_THREADS ?= 7
-TOP_ECO_STRAIGHT ?= 0
 
 TOP_VTS := L R SL
 top_libs = $(foreach vt,$(TOP_VTS),$(foreach family,AO INVBUF OA SEQ SIMPLE,\
@@ -73,7 +48,6 @@ TOP_ENV = \
   TOP_BANK_LATENCY=$(TOP_BANK_LATENCY) \
   TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ECO_THREADS=$(TOP_ECO_THREADS) \
-  TOP_ECO_STRAIGHT=$(TOP_ECO_STRAIGHT) \
   TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
   TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
   TOP_CHANNEL=$(TOP_CHANNEL) \
@@ -111,7 +85,7 @@ $(TOP_BUILD)/1_synth.v: $(PLATFORM_COPY)/config.mk $(TOP_SYNTH_FILES) constraint
 	cp build/synth_pool/reports/asap7/pool/top/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
 # PHYSICAL STAGES
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_PLAN_LEF) flow/top/setup.tcl flow/top/floorplan.tcl constraints/pool.func.sdc
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(BANK_LEF) flow/top/setup.tcl flow/top/floorplan.tcl constraints/pool.func.sdc
 	$(call top_stage,floorplan,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
@@ -128,10 +102,10 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
 TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl flow/rc/pool.tcl constraints/pool.func.sdc
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_PLAN_TIMING) flow/cells/hold_delay.txt
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)
 
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_PLAN_TIMING)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)
 	$(call top_stage,grt,7_grt)
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/setup.tcl

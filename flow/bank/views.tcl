@@ -1,12 +1,9 @@
 source flow/bank/setup.tcl
 set corner $::env(VIEW_CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
-# The early views come from the global-routed bank with estimated wires, so that the
-# top's clock tree and routing can start while the bank is detail-routed.
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
-set views [expr {$stage eq "final" ? "$build/views" : "$build/early_views"}]
+set views $build/views
 file mkdir $views
-read_db $build/$stage.odb
+read_db $build/final.odb
 
 # One corner a session. With several loaded, every view takes the slow corner's clock
 # to output, which hides hold misses at the top.
@@ -27,12 +24,7 @@ close $output
 set ::clock_tree_built 1
 read_sdc $views/pool_bank.views.sdc
 set_propagated_clock [all_clocks]
-if {$stage eq "final"} {
-  read_spef $build/final.spef
-} else {
-  set_parasitics
-  estimate_parasitics -placement
-}
+read_spef $build/final.spef
 
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]

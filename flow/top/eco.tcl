@@ -57,14 +57,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 split_clock_leaves 60 BUFx12_ASAP7_75t_SL
 
 # TIMING
-# Setup by cell changes only, then hold with the delay cells. TOP_ECO_STRAIGHT = 1 repairs
-# the inputs that run straight to the banks too. Their hold at the top is the bank's
-# input budget (no minimum delay at its mean clock) against the trunk's derate and the
-# match's error. In top_eco_g, with the banks' clocks matched by delay buffers, that
-# repair found 8,002 endpoints, inserted 8,740 hold buffers, left -27.0 ps and took setup
-# from -39.6 to -87.1 ps; in top_eco_kb it inserted 10,023 and left -57.6 ps.
+# Setup by cell changes only, then hold with the delay cells in both modes. The inputs
+# that run straight to the banks are left to them: repairing them too inserted 10,023
+# hold buffers and left -57.6 ps (top_eco_kb), since their hold comes from the banks'
+# clocks against the top's, which the tree stage matches.
 repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10
-repair_hold $::env(TOP_ECO_STRAIGHT)
+repair_hold
+repair_shift_hold
 check_gate_enables
 report_stage "eco after repair"
 
