@@ -10,6 +10,7 @@ help:
 	@echo "make bench      design and bench checks at both levels"
 	@echo "make model      protocol models (rumur)"
 	@echo "make signoff    every level from a clean checkout, then the whole sign-off runs"
+	@echo "make handoff    the views of both levels for the chip under build/handoff, from their final databases"
 
 # FUNCTION
 bench:
@@ -28,6 +29,7 @@ model:
 include flow/flow.mk
 include flow/checks.mk
 include flow/rc.mk
+include flow/handoff.mk
 
 # CI
 # Function at both levels, the bank through global placement with its checks, and the

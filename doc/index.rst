@@ -13,4 +13,5 @@ Ambanja-RF is the shader core's 64 KB storage pool, built as eight hardened bank
    models
    verification
    integration
+   physical
    design_review

@@ -3,10 +3,10 @@ set -euo pipefail
 
 kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
 out="${1:?give the output folder, e.g. build/platform/asap7}"
-cells="$(cd "$(dirname "$0")" && pwd)/cells"
+cells="${CELLS_DIR:-$(cd "$(dirname "$0")" && pwd)/cells}"
 
 [ -f "$kit/config.mk" ] || { echo "platform: no ASAP7 kit at $kit" >&2; exit 1; }
-for list in dont_use clock hold_fix tie tap fill; do
+for list in dont_use clock hold_fix hold_delay tie tap fill; do
   [ -s "$cells/$list.txt" ] || { echo "platform: cell list $cells/$list.txt is missing or empty" >&2; exit 1; }
 done
 
@@ -19,7 +19,49 @@ entries() {
 set -f
 for pattern in $(sed -n 's/^export DONT_USE_CELLS *+\{0,1\}= *//p' "$kit/config.mk"); do
   entries dont_use | grep -qxF "$pattern" \
-    || { echo "platform: the kit bars $pattern, and flow/cells/dont_use.txt does not" >&2; exit 1; }
+    || { echo "platform: the kit bars $pattern, and dont_use.txt does not" >&2; exit 1; }
+done
+set +f
+
+# KIT CELLS
+# The standard cells of the three Vt that the flow reads, from the kit's LEF and from its
+# Liberty at each corner
+kit_cells="$(mktemp -d)"
+trap 'rm -rf "$kit_cells"' EXIT
+sed -n 's/^MACRO \([A-Za-z0-9_]*\).*/\1/p' "$kit"/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef | sort -u > "$kit_cells/lef"
+for corner in SS TT FF; do
+  for family in AO INVBUF OA SEQ SIMPLE; do
+    for vt in L R SL; do
+      library=("$kit"/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_*.lib*)
+      [ -f "${library[0]}" ] || { echo "platform: the kit has no $family ${vt}VT library at $corner" >&2; exit 1; }
+      zcat -f "${library[0]}"
+    done
+  done | sed -n 's/^[[:space:]]*cell[[:space:]]*([[:space:]]*"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\}[[:space:]]*).*/\1/p' \
+    | sort -u > "$kit_cells/$corner"
+  [ -s "$kit_cells/$corner" ] || { echo "platform: no cell read from the kit's Liberty at $corner" >&2; exit 1; }
+done
+
+# A listed name or pattern must match a cell of the kit, so a typing error cannot pass as a
+# removed cell. Cells with timing must be in the Liberty of every corner as well; taps,
+# fillers and decaps are physical only.
+matches() {
+  local regex
+  regex="$(printf '%s' "$1" | sed -e 's/[.]/\\./g' -e 's/[*]/.*/g' -e 's/[?]/./g')"
+  grep -qx -e "$regex" "$2"
+}
+set -f
+for list in dont_use clock hold_fix hold_delay tie tap fill; do
+  for cell in $(entries $list | awk '{print $1}'); do
+    matches "$cell" "$kit_cells/lef" \
+      || { echo "platform: $list.txt names $cell, which matches no cell in the kit's LEF" >&2; exit 1; }
+    case $list in
+      tap|fill) continue ;;
+    esac
+    for corner in SS TT FF; do
+      matches "$cell" "$kit_cells/$corner" \
+        || { echo "platform: $list.txt names $cell, which matches no cell in the kit's $corner Liberty" >&2; exit 1; }
+    done
+  done
 done
 set +f
 
@@ -30,14 +72,6 @@ for entry in "$kit"/*; do
   name="$(basename "$entry")"
   [ "$name" = config.mk ] && continue
   ln -s "$entry" "$out/$name"
-done
-
-# Each named cell must exist in the kit's LEF, so a typing error cannot pass as a removed cell.
-for list in clock hold_fix tie tap fill; do
-  for cell in $(entries $list | awk '{print $1}'); do
-    grep -q "^MACRO $cell\$" "$kit"/lef/asap7sc7p5t_28_*_1x_*.lef \
-      || { echo "platform: $list cell $cell is not in the kit" >&2; exit 1; }
-  done
 done
 
 # CONFIGURATION
