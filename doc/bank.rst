@@ -82,12 +82,12 @@ S1 takes one operation per cycle in this order:
 #. a walker step
 #. the head of the replay queue
 
-Internal operations (2 to 4) go in only when both port registers are empty. To make sure that they get a slot, each of them closes the ports one cycle after it is pending. The ports are closed:
+Internal operations (2 to 4) go in only when both port registers are empty. To make sure that they get a slot, each of them closes the ports one cycle after it is pending. Both ports are closed:
 
 - while the bank's reset is asserted and until the tag clear has ended
 - while a fill install is pending
 - from a release command until ``dn_release_end`` (see `Walker`_)
-- while the replay queue holds an operation, and from the cycle after an operation enters it
+- while the replay queue holds an operation, and from the cycle after an operation enters it, except that the read port stays open while the head is parked for a spill entry (see `Replay queue`_)
 
 S0 operations still drain while the ports are closed, so a read that was accepted is never held behind an internal operation.
 
@@ -177,6 +177,8 @@ S2 gives every operation exactly one outcome. The checks are taken in the order 
      - replay
    * - miss, victim valid and dirty, no free spill entry
      - replay
+   * - miss from the ports, victim valid and dirty, replay queue not empty
+     - replay
    * - read miss with the filter bit set and no free fill entry
      - replay
    * - any other miss
@@ -250,7 +252,29 @@ An operation that replays keeps its place in acceptance order. An operation from
 
 The head is sent again after something that may have unblocked it: a fill install taken into S1 (its entry is free when the head reaches S2), a spill entry that became free, the completion of the previous head, or a replay for want of a victim, which clears within a cycle or two. These wake-ups are kept in one flag, so an event that falls in the same cycle as a failed pass is not lost.
 
-The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. The readies fall one cycle later, because they are registered, and they stay low until the queue has drained. Entries of the queue are never blocked by a later operation, so the closed set of four operations always drains.
+The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. The readies fall one cycle later, because they are registered. The write port stays closed until the queue has drained, and so does the read port unless the head is parked as described below. Entries of the queue are never blocked by a later operation, so the queue always drains.
+
+A write miss whose dirty victim finds no free spill entry can wait for a whole spill of the request channel, about 16 cycles under full load. Keeping the reads out for that long starves the fill reads of spill beats to ride on (see the specification, section Throughput), so the read port stays open behind such a write. The bank keeps one more flag for this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - set
+     - cleared
+   * - ``spill_wait``
+     - in S2, when the head, or an operation that enters the empty queue, replays only because no spill entry is free (a read miss that lacks a fill entry too counts)
+     - in S2, when the head completes or replays for another reason, and by reset
+
+The head is parked while ``spill_wait`` is set, the wake-up flag is clear and the head is not in the pipeline. The rules are then:
+
+- Only a spill entry that becomes free wakes a parked head. An install, or a port operation that replays for want of a victim, does not. The head's own pass keeps every wake-up, so a head that finds no victim on that pass still wakes itself.
+- While the queue holds an operation, a port operation whose miss would take a spill entry replays, even when an entry is free. A freed spill entry thus waits for the head, which passes three or four cycles after the wake-up.
+- A port operation whose line matches a queued operation replays as before, so only operations of other lines pass the head. Reads of other lines that hit, install a zero line or take a fill entry complete in their first pass.
+- The read port is ready in the next cycle only if the queue has an entry for every port operation that will then be inside the bank (in S2 or a port register) and for one more. With ``c`` entries busy or entering and ``n`` such operations, it is closed when ``c + n`` is 4 or more. This keeps the count of queued and unresolved port operations at four at most. With the queue empty the condition always holds, so the readies are those described above.
+- The wake-up closes the read port like any internal operation, and the port registers drain before the head's pass.
+
+The write port stays closed while the queue holds an operation, because a write behind a waiting write usually needs a spill entry as well and would only take a queue entry. The rule adds the ``spill_wait`` flag and a count of busy entries, and no entry.
 
 Message stream
 --------------
@@ -439,7 +463,7 @@ The testbench can rely on these figures.
    * - read that takes a fill entry
      - S4 of its install, three cycles after the last fill beat when no port operation is waiting
    * - read or write that replays
-     - no bound at the bank, and the ports stay closed meanwhile
+     - no bound at the bank, and the ports stay closed meanwhile, except the read port behind a head parked for a spill entry
    * - first message of a miss
      - ``up_valid`` in ``c+4`` for a fill read alone and in ``c+5`` for a spill, when the stream is empty
    * - occupancy event

@@ -20,16 +20,16 @@ Running the models
      - result
    * - messages
      - 1,585,574
-     - 168 s
-     - 70 s
+     - 147 s
+     - 91 s
      - no error, no deadlock, traffic always drains, every cover hit
    * - pipeline
-     - 6,558,129
-     - 122 s
-     - 15 s
+     - 29,184,251
+     - 1,099 s
+     - 6 s
      - no error, no deadlock, every cover hit
 
-The seeded faults are listed with their results under `What was found`_. Times are for four threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model spends most of its time in the liveness pass, which runs on one thread.
+The figures are from run copy_spec (``make -C model all faults THREADS=3``), with the open read port behind a head parked for a spill entry. Before that rule the pipeline model had 6,558,129 states from three start states and three lines. The seeded faults are listed with their results under `What was found`_. Times are for three threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model spends most of its time in the liveness pass, which runs on one thread.
 
 Data is tracked in a reduced form in both models. In the message model every copy of a lane is ``ZERO`` (never written), ``CURRENT`` (the last write) or ``STALE`` (any older value), and a write turns every other current copy of its lane stale. In the pipeline model a write carries one bit, at most one write in a run carries 1, and one read at a time is compared with the value it must return. A lost, stale or early value can always be exposed by choosing the write that carries 1, so both forms are exact for the data property.
 
@@ -105,11 +105,11 @@ Pipeline model
    * - part
      - as modelled
    * - tag set
-     - One set of two ways with valid, line, dirty, lane-valid bits and ages, and lines as a symmetric set of three. The set is written to the tag macro from the S3 register. S2 takes it from the S3 register, the S4 copy or the macro, by selects registered in S1. The macro returns the old word when it is read at the edge at which it is written, as the macro model does. The lane-valid bits travel with the tag entries, which gives S2 the same view as the design's flip-flops and their S1 and S2 bypasses.
+     - One set of two ways with valid, line, dirty, lane-valid bits and ages, and lines as a symmetric set of four. The set is written to the tag macro from the S3 register. S2 takes it from the S3 register, the S4 copy or the macro, by selects registered in S1. The macro returns the old word when it is read at the edge at which it is written, as the macro model does. The lane-valid bits travel with the tag entries, which gives S2 the same view as the design's flip-flops and their S1 and S2 bypasses.
    * - filter
      - one bit, read in S2 and written in S3 with no bypass
    * - ports
-     - One port register each, registered readies computed from the next state, and both ports accepting in the same cycle, with ties ordered either way. The ports close for a release (from the command until ``dn_release_end``), for a pending install, while the replay queue holds an operation, and from the cycle in which one enters it.
+     - One port register each, registered readies computed from the next state, and both ports accepting in the same cycle, with ties ordered either way. The ports close for a release (from the command until ``dn_release_end``), for a pending install, while the replay queue holds an operation, and from the cycle in which one enters it. The read port stays open while the head is parked for a spill entry, as long as the queue has an entry for every port operation in S2 or a port register and for one more.
    * - S1
      - the older port register, then fill install, walker step and replay head, loaded straight into S2, with an install possible in the cycle in which its last beat lands
    * - S2
@@ -119,17 +119,18 @@ Pipeline model
    * - entries
      - one fill entry and one spill entry
    * - replay queue
-     - four entries in acceptance order, the head passing alone, and the wake-up flag
+     - four entries in acceptance order, the head passing alone, the wake-up flag, the ``spill_wait`` flag with its filter on wake-ups, and the replay of a port operation that would take a spill entry while the queue holds an operation
    * - walker
      - a release command in any cycle of a run, the three-cycle wait, the wait for the fill, spill and replay entries, one walk step, and the done pushed in S3
    * - next level
      - A fill arrives at any time after its read was pushed, because the read may leave ahead of earlier spills. A spill leaves at any time after its push and writes the next level as it leaves. The drop follows every spill pushed before the done, but a spill pushed after the done may leave before it, while other banks have not reported done. ``dn_release_end`` follows the drop.
 
-Each run starts with every way invalid, in one of three states: after a reset, after the owner has spilled (every miss needs a fill), and with that and one fill already outstanding. A run then takes at most four port operations and at most one release command, in any mix and timing of reads and writes to the three lines, with full or lane-0 masks and with every timing of the fill, spill, drop and release end events. A run that has drained with its budget spent starts again from the reset state, so that the deadlock check reports only a run that cannot drain.
+Each run starts in one of four states. In three of them every way is invalid: after a reset, after the owner has spilled (every miss needs a fill), and with that and one fill already outstanding. These runs use at most three of the four lines, as the earlier three-line model did. In the fourth state the owner has spilled, both ways are valid and complete, the older one dirty, and the spill of a third line has not left. A miss on the fourth line then waits for the spill entry at once, with three more operations to go behind it. A run then takes at most four port operations and at most one release command, in any mix and timing of reads and writes, with full or lane-0 masks and with every timing of the fill, spill, drop and release end events. A run that has drained with its budget spent starts again from the reset state, so that the deadlock check reports only a run that cannot drain.
 
 The model leaves out:
 
-- sequences of more than four port operations in a run, and start states with valid lines (each further operation multiplies the states by about ten, from 634,245 with three to 6,558,129 with four)
+- sequences of more than four port operations in a run, and start states with valid lines other than the fourth (each further operation multiplies the states by about ten, from 634,245 with three to 6,558,129 with four, in the model before the fourth start state)
+- a start state with both ways dirty, so a port read behind a waiting write never finds a clean victim there, and more than one spill entry
 - more than one set, so the set matches of S1 always hit
 - the S4 response register, so a read is compared as it leaves S3
 - the lane-1-only mask and the zero mask, more than one owner, ``dn_over`` preferences and occupancy events
@@ -157,14 +158,16 @@ Properties:
    * - no deadlock
      - Rumur's deadlock check. With the ports closed and the budget spent, a bank that cannot drain stops changing, which the check reports.
 
-The run must reach an S2 that takes its set from the S4 copy, a filter read that misses the write of the operation in S3, an operation accepted in the command cycle that reaches S2 one cycle before the walker checks the entries, a checked read after ``dn_release_end``, and a full replay queue.
+The run must reach an S2 that takes its set from the S4 copy, a filter read that misses the write of the operation in S3, an operation accepted in the command cycle that reaches S2 one cycle before the walker checks the entries, a checked read after ``dn_release_end``, a full replay queue, a read from the port in S2 while the head waits for a spill entry, a later operation of the waiting write's line queued behind it, and a checked read that leaves while a write waits for a spill entry.
 
 What was found
 --------------
 
 The design as *Bank microarchitecture* and *Top level* state it gave no error, no deadlock and no overflow at these sizes.
 
-Each seeded fault below is part of ``make -C model faults``, and the verifier must report it. The verifiers run on four threads, so the first error found, and the states searched to reach it, differ from run to run.
+The first run of the fourth start state deadlocked. The filter on wake-ups then also applied to the head's own pass: a parked write passed after a spill had left, found both ways blocked, and its replay for want of a victim did not wake it. The bank chapter now keeps every wake-up during the head's own pass.
+
+Each seeded fault below is part of ``make -C model faults``, and the verifier must report it. The verifiers run on several threads, so the first error found, and the states searched to reach it, differ from run to run. The counts of the pipeline rows other than the last are from the model before its fourth start state. In run copy_spec they were 516,881 (no forwarding), 995,608 (no S4 copy), 7,055,861 (ports open at the walk) and 2,131,723 (short wait), and the message model's rows took 392, 1,397 and 1,856,190.
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +204,17 @@ Each seeded fault below is part of ``make -C model faults``, and the verifier mu
      - pipeline
      - 754,592
      - the walk removes a line whose in-place refill was taken by a read accepted in the command cycle
+   * - while the head waits for a spill entry, a port operation of a queued line does not wait behind it
+     - pipeline
+     - 11,539,433
+     - A read miss of ``A`` waits for the spill entry and a write of ``A`` is accepted in the next cycle. The read's pass made its victim the youngest way, so the write finds a clean victim and allocates ``A`` at once. The read then hits and returns the later write.
 
 We also found that the order at ``nl_req_*`` is not the bank's own order any more. A spill beat may leave ahead of a fill read that its bank sent earlier and the arbiter holds, or take that read in its own beat, where the spill is served first (the second cover of the message model). The lines always differ, so no outcome changes and the duties of the next level hold. This contradicts the first and third points of *Ambanja-RF interface*, section Order of the pool's requests, which speak of the bank's own order and of pairing with a spill of another bank only. It also contradicts *Top level*, section Spill/fill arbiter, which says that a later message of the held read's bank waits until the read has left.
 
 Counterexamples
 ---------------
 
-Each trace below was found on a variant with one fault, and is a case that the testbench should run on the design. The first six come from the variants of ``make -C model faults``. The last two come from the earlier pipeline model, with a replay queue of three and with an install that did not set the wake-up flag. Lines ``A`` and ``B`` belong to one owner and map to the same set of one bank. Where a case says so, the owner's filter bit must be set first. To set it, write five lines of the owner that map to the same set of the bank (for example lines ``b + 256*k`` for ``k`` = 0 to 4 in bank ``b``, which all have set index ``owner[4:0]``). The fifth write evicts a dirty line and spills it.
+Each trace below was found on a variant with one fault, and is a case that the testbench should run on the design. The first seven come from the variants of ``make -C model faults``. The last two come from the earlier pipeline model, with a replay queue of three and with an install that did not set the wake-up flag. Lines ``A`` and ``B`` belong to one owner and map to the same set of one bank. Where a case says so, the owner's filter bit must be set first. To set it, write five lines of the owner that map to the same set of the bank (for example lines ``b + 256*k`` for ``k`` = 0 to 4 in bank ``b``, which all have set index ``owner[4:0]``). The fifth write evicts a dirty line and spills it.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +240,9 @@ Each trace below was found on a variant with one fault, and is a case that the t
    * - refill accepted with the release command
      - With the bit set, write ``A`` with mask ``0x00FF``. Write ``RELEASE`` for the owner, and in the cycle in which the command reaches the bank, have a write of ``A`` and a read of ``A`` accepted together, the write first. The cycle cannot be chosen exactly from the AHB side, so the bench repeats the run with the two requests offered in each cycle from the end of the ``RELEASE`` access to 8 cycles after it.
      - The read returns lanes 0 to 7 as written and lanes 8 to 15 from the next level. ``up_done`` leaves only after its install, and after ``DONE`` every lane of ``A`` reads zero.
+   * - write behind a read that waits for a spill entry
+     - With the bit set, fill a set with dirty lines and hold ``nl_req_ready`` low until every spill entry is busy. Read ``A``, a miss of that set whose victim is dirty, and write ``A`` in the next cycle. Then raise ``nl_req_ready``.
+     - the read returns ``A`` as it was before the write (zero for a line never written), and a later read returns the write's lanes
    * - replay queue full
      - Read ``A`` (a miss, so its fill read leaves) and hold the fill response. Read ``A`` in each of the next two cycles, and read ``A`` together with a write of ``A`` in the cycle after. Then return the fill.
      - the four later operations park, nothing is lost, the first three reads return the next level's contents of ``A`` (zero), the last read returns the line either wholly with or wholly without the write, and a later read returns the write's lanes
@@ -257,3 +267,5 @@ The models fix these points, which the specification and the chapters leave open
 - The walker's wait of three cycles after the command is exact. With two, a read accepted in the command cycle behind a write takes its fill entry after the walker has checked.
 - The ports must stay closed until ``dn_release_end``. A spill pushed after the bank's done can still leave before the drop while other banks have not reported done, with its beats on both sides of the drop, and a fill read pushed after the done can pass it and reach the next level before the drop.
 - A fill entry is freed by its install and never earlier, so a fill id is used again only after both of its beats have returned.
+- The read port may stay open behind a head that waits for a spill entry alone. A port operation of a queued line must still join the queue, or a write accepted one cycle after a waiting read of its line can complete first, because the read's pass has aged the victim that the read was waiting to evict.
+- While the head is parked, only a freed spill entry may wake it, but the head's own pass must keep every wake-up. A port operation must not take a spill entry while the queue holds one, so that the freed entry goes to the head.

@@ -128,8 +128,11 @@ Runs
      - Operand traffic runs in every bank while an AHB write of ``THRESHOLD1`` is cut by a 3-cycle ``hresetn`` pulse, six times at different points. The operand ports must keep accepting during the pulse. In the ``hclk`` cycle in which ``hresetn`` rises, an address phase writes ``THRESHOLD2``, which must answer OKAY and read back. ``THRESHOLD1`` must read either its old or its new value. Then 24 reads cut by ``hresetn`` (see `Directed cases at the ports`_).
      - S5
    * - ``copy``
-     - After one set per bank is filled past capacity, every bank reads source lines (misses with clean victims) and writes destination lines with full masks 16 sets apart (misses with dirty victims). Prints ``copy_fill_lines_per_kcycle`` and ``copy_spill_lines_per_kcycle`` over 1,000 cycles and fails on a request beat without spill data in that window. The 500 that each figure needs is judged as a sign-off goal (see `Throughput figures`_).
+     - After one set per bank is filled past capacity, every bank reads source lines (misses with clean victims) and writes destination lines with full masks 16 sets apart (misses with dirty victims). Prints ``copy_fill_lines_per_kcycle`` and ``copy_spill_lines_per_kcycle`` over 1,000 cycles, and fails on a request beat without spill data in that window and on fewer than 500 fills (see `Throughput figures`_).
      - S4
+   * - ``spill_wait``
+     - With ``nl_req_ready`` held low, every bank takes full-mask writes of one set, four cycles apart, that evict dirty lines until one waits for a spill entry, and the run fails unless some of the ten writes are still waiting at the port after 100 cycles. The waiting write is the last one taken. Behind it each bank is offered eight reads (three hits, two misses of a never-spilled owner that install zero lines, two misses that take fill entries, and a read of the waiting write's line) and a write of that line with mask ``0x0FF0``. All eight reads must be taken within 40 cycles, while the write still waits, and the hits and zero lines must return within 5 cycles. The read of the waiting line must not return while the channel is held. Then ``nl_req_ready`` is raised, everything drains, and the line is read again. Data are checked against the reference model throughout.
+     -
    * - ``random``
      - Four owners in three spaces share three sets of every bank, and their lines have random bits above bit 10. Reads, writes and masks are random, with random idle cycles on the ports, ``nl_req_ready`` stalls 25% of the time and a next level answering in 10 to 40 cycles. ``THRESHOLD1`` is 8. One owner is released while its traffic goes on, so the model accepts either outcome for it.
      - R7
@@ -137,12 +140,12 @@ Runs
 Throughput figures
 ------------------
 
-The ``misses`` and ``copy`` runs print their throughput as figures and do not fail on them. The sign-off tool reads a line ``FIGURE NAME VALUE`` as the figure ``bench_NAME``, so the specification's 500 lines per kcycle is checked by sign-off goals on these figures:
+The ``misses`` and ``copy`` runs print their throughput as figures. The sign-off tool reads a line ``FIGURE NAME VALUE`` as the figure ``bench_NAME``, so the specification's 500 lines per kcycle is checked by sign-off goals on these figures:
 
 - ``bench_fill_lines_per_kcycle`` and ``bench_spill_lines_per_kcycle`` (``misses``)
 - ``bench_copy_fill_lines_per_kcycle`` and ``bench_copy_spill_lines_per_kcycle`` (``copy``)
 
-We keep the bound out of the bench because the mutant check needs every run to pass with no mutant on. The copy run reaches 470 fills per kcycle, a known miss of the design, and a bench failure for it would stop the mutant check altogether, while as a goal the miss stays listed in every sign-off report. Both runs still fail on every functional error and on a request beat without spill data in their windows.
+The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, because the specification now gives a rule for the bank (the open read port behind a write that waits for a spill entry) from which 500 is expected. Until the RTL has that rule, ``copy`` and ``spill_wait`` fail, and the mutant check, which needs every run to pass with no mutant on, cannot run. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
 
 Cases from the protocol models
 ------------------------------
@@ -231,7 +234,7 @@ These cases were added for mutants that the runs above let survive. Each one che
 Results
 -------
 
-Results against the RTL as landed with the release fix, every run with seeds 1 to 10. The ten runs take about 4.0 s together with one seed once built.
+Results against the RTL as landed with the release fix, every run with seeds 1 to 10. The ten runs take about 4.0 s together with one seed once built. The ``copy`` row is from before the run failed on its shortfall, and ``spill_wait`` came later (see below).
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +277,9 @@ In a scratch build with ``--x-initial unique`` every run passes from a start of 
 
 The figures do not change with the seed, because the throughput runs draw only their data. In the miss window the request channel was never idle and every beat carried spill data, 498 of them without a fill read.
 
-In the copy window the request channel was never idle and every beat carried spill data, but only 470 carried a fill read, against the 500 that the specification's limit needs. The banks offer their read misses too slowly, as the top chapter explains in its section Latencies. The goal on ``bench_copy_fill_lines_per_kcycle`` therefore fails while the run passes.
+In the copy window the request channel was never idle and every beat carried spill data, but only 470 carried a fill read, against the 500 that the specification's limit needs. The banks offer their read misses too slowly, as the top chapter explains in its section Latencies. The goal on ``bench_copy_fill_lines_per_kcycle`` failed while the run passed.
+
+On the same RTL, in a sign-off run of the bench at the top level (run copy_spec, seed 1), the other nine runs pass and ``copy`` now fails with ``throughput: 470 fills per kcycle in the copy window, below 500`` (530 of its 1,000 spill beats carried no fill read). ``spill_wait`` fails in every bank with ``took 0 of 8 reads in 40 cycles behind a write that waits for a spill entry``, because that RTL closes both ports while the replay queue holds an operation. In that run every bank did leave writes waiting at the port, no read returned wrong data, and no read hit took more than 5 cycles. Both failures are expected until the RTL keeps the read port open. The eleven runs took 3.8 s together.
 
 The station shares are not an eighth each. The top chapter (section Outbound messages) expects a quarter of each chain for every bank under full load, but with every bank's message queue full the end banks of both chains sent 43 or 44 spill beats in 400 cycles and the inner banks 56 to 58. The likely cause is the credits. A bank sends only while it holds one of its two credits, and the credits of the end banks take longer to come back, so their stations seldom see both inputs valid and the counter decides few grants. The run therefore checks only that no bank falls below half an eighth (25 beats).
 
@@ -464,7 +469,8 @@ Limits of the bench
 - ``LINE_BUFFERS`` cannot be changed by the bench. Other values are run only through ``scripts/line_buffers.sh``, outside sign-off.
 - The directed cases see the bank's internal events (parking, ``up_done``, the wake-up) only through the ports, the ordering at the next level and the RTL's assertions.
 - That each outbound message reaches ``nl_req`` exactly once is checked through its effects (spill beat pairs, fill ids, data and unanswered reads), not message by message.
-- The copy's source lines were never written, so its fills return zeros. The 500 lines per kcycle of both throughput runs are judged as sign-off goals, not by the bench.
+- The copy's source lines were never written, so its fills return zeros. The 500 lines per kcycle of the miss run is judged as a sign-off goal, and that of the copy run by the bench as well.
+- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it has only been seen to fail on the current RTL. It has not yet passed on any RTL. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench.
 - ``OCCUPANCY`` is compared where no set has overflowed, after evictions in one set of every bank and after releases. The victim preference of flagged spaces is observed in one set of one bank.
 - The station shares are checked only against starvation (half an eighth), because the RTL does not share the request channel equally (see `Results`_).
 - Which beat carries a fill read is checked in one directed case of ``hazards`` (a new fill read must leave with beat 0 of a waiting spill), and nowhere else.

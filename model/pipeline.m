@@ -2,7 +2,8 @@
 
 const
   WAYS: 2;
-  LINES: 3;                       -- all in the one modelled set
+  LINES: 4;                       -- all in the one modelled set
+  RUN_LINES: 3;                   -- lines that a run from an empty set may use
   ENTRIES: 1;                     -- LINE_BUFFERS
   REPLAY_DEPTH: 4;
   BUDGET: 4;                      -- port operations in one run
@@ -26,7 +27,7 @@ type
   flags_t: array [lane_t] of boolean;
 
   kind_t: enum { IDLE, READ, WRITE, INSTALL, WALK };
-  start_t: enum { RESET, SPILLED, FILLING };
+  start_t: enum { RESET, SPILLED, FILLING, SPILLING };
 
   -- Write data is one bit, repeated in every selected lane. At most one write in a run
   -- carries 1 (the tracked write), which is enough to expose a lost, stale or early value.
@@ -108,6 +109,8 @@ var
   queue_count: count_t;
   head_in_pipe: boolean;
   wake: boolean;
+  spill_wait: boolean;            -- the head last failed for want of a spill entry alone
+  parked: boolean;                -- it waits for that alone and is not passing, set only inside a cycle
   command: boolean;               -- dn_release_valid in the coming cycle
   release_used: boolean;
   releasing: boolean;             -- from the command until dn_release_end
@@ -123,6 +126,8 @@ var
   checked_in_flight: boolean;
   tracked_used: boolean;
   ops_left: 0..BUDGET;
+  line_used: array [line_t] of boolean;
+  line_limit: 0..LINES;
 
 -- LOOKUPS
 
@@ -216,6 +221,7 @@ begin
   if exists e: entry_t do spill[e].busy & spill[e].line = o.line end then
     return true;
   end;
+  -- A later operation of a queued line waits behind it, also while the read port is open
   if !o.replay then
     return exists k: slot_t do k < queue_count & queue[k].line = o.line end;
   end;
@@ -297,7 +303,7 @@ begin
     enqueue(o);
     enqueued := true;
   end;
-  if want_of_victim then
+  if want_of_victim & !parked then
     wake := true;
   end;
 end;
@@ -369,10 +375,12 @@ var
   filter: boolean;
   d: lanes_t;
   none: flags_t;
+  waits_for_spill: boolean;
 begin
   o := s2;
   filter := spilled;
   next3 := idle_s3();
+  waits_for_spill := false;
   if o.kind = IDLE then
     return;
   end;
@@ -481,6 +489,10 @@ begin
       dirty_victim := t[v].valid & t[v].dirty;
       if dirty_victim & free_spill() = ENTRIES then
         replay_op(o, false, enqueued);
+        waits_for_spill := true;
+      elsif dirty_victim & !o.replay & queue_count > 0 then
+        -- Spill entries go to the queue first, so that open ports never starve the head
+        replay_op(o, false, enqueued);
       elsif o.kind = READ & filter & free_fill() = ENTRIES then
         replay_op(o, false, enqueued);
 
@@ -530,6 +542,13 @@ begin
         end;
         finish_op(o);
       end;
+    end;
+  end;
+
+  -- The head, or an operation that enters the empty queue, records why it waits
+  if o.kind = READ | o.kind = WRITE then
+    if o.replay | (enqueued & queue_count = 1) then
+      spill_wait := waits_for_spill;
     end;
   end;
 
@@ -585,6 +604,9 @@ var
   e: entry_find_t;
   enqueued: boolean;
   close: boolean;
+  close_read: boolean;
+  wake_before: boolean;
+  inside: 0..3;
   walk_start: boolean;
   old_macro: set_t;
   read_held: boolean;
@@ -592,7 +614,9 @@ var
 begin
   -- Conditions of this cycle, before any register changes
   walk_start := walk_pending & !walking & settle = 0 & !owner_busy();
-  close := command | releasing | install_ready() != ENTRIES | queue_count > 0;
+  close := command | releasing | install_ready() != ENTRIES;
+  parked := queue_count > 0 & spill_wait & !head_in_pipe;
+  wake_before := wake;
 
   -- S4 response
   if s3.respond then
@@ -606,7 +630,6 @@ begin
   -- S2 outcome
   enqueued := false;
   stage2(next3, enqueued);
-  close := close | enqueued;
 
   -- S3 writes at the same edge
   old_macro := tag_macro;
@@ -657,7 +680,9 @@ begin
     fill[e].issued := true;
     next1.kind := INSTALL;
     next1.entry := e;
-    wake := true;
+    if !parked then
+      wake := true;
+    end;
   elsif walking then
     next1.kind := WALK;
     walking := false;
@@ -735,9 +760,24 @@ begin
     undefine read_older;
   end;
 
-  -- Registered readies
-  read_ready := !close & !(s0_read.kind != IDLE & s0_write.kind != IDLE & !read_older);
+  -- Registered readies. The write port closes while the queue holds an operation. The read
+  -- port stays open while the head waits for a spill entry alone, as long as the queue has an
+  -- entry for every port operation inside the bank and for the one that it may accept.
+  inside := 0;
+  if (s2.kind = READ | s2.kind = WRITE) & !s2.replay then
+    inside := inside + 1;
+  end;
+  if s0_read.kind != IDLE then
+    inside := inside + 1;
+  end;
+  if s0_write.kind != IDLE then
+    inside := inside + 1;
+  end;
+  close_read := close | (queue_count > 0 & !(parked & !wake_before)) | queue_count + inside >= REPLAY_DEPTH;
+  close := close | queue_count > 0;
+  read_ready := !close_read & !(s0_read.kind != IDLE & s0_write.kind != IDLE & !read_older);
   write_ready := !close & !(s0_read.kind != IDLE & s0_write.kind != IDLE & read_older);
+  undefine parked;
 end;
 
 function read_op(x: line_t; checked: boolean): op_r;
@@ -766,14 +806,35 @@ begin
   return o;
 end;
 
-function may_read(checked: boolean): boolean;
+-- A run from an empty set uses at most RUN_LINES lines, which keeps its state space that of
+-- the earlier three-line model.
+function lines_fit(x: line_t; y: line_t): boolean;
+var
+  n: 0..LINES+2;
 begin
-  return read_ready & ops_left > 0 & (checked -> !checked_in_flight);
+  n := 0;
+  for z: line_t do
+    if line_used[z] then
+      n := n + 1;
+    end;
+  end;
+  if !line_used[x] then
+    n := n + 1;
+  end;
+  if y != x & !line_used[y] then
+    n := n + 1;
+  end;
+  return n <= line_limit;
 end;
 
-function may_write(value: bit_t): boolean;
+function may_read(x: line_t; checked: boolean): boolean;
 begin
-  return write_ready & ops_left > 0 & (value = 1 -> !tracked_used);
+  return read_ready & ops_left > 0 & (checked -> !checked_in_flight) & lines_fit(x, x);
+end;
+
+function may_write(x: line_t; value: bit_t): boolean;
+begin
+  return write_ready & ops_left > 0 & (value = 1 -> !tracked_used) & lines_fit(x, x);
 end;
 
 rule "idle cycle"
@@ -785,9 +846,10 @@ end;
 
 ruleset x: line_t; checked: boolean do
   rule "read"
-    may_read(checked)
+    may_read(x, checked)
   ==>
   begin
+    line_used[x] := true;
     cycle(read_op(x, checked), idle_op(), false);
   end;
 end;
@@ -795,18 +857,22 @@ end;
 -- Masks are both lanes or lane 0 alone.
 ruleset x: line_t; m: mask_t; value: bit_t do
   rule "write"
-    may_write(value) & m != 2
+    may_write(x, value) & m != 2
   ==>
   begin
+    line_used[x] := true;
     cycle(idle_op(), write_op(x, m, value), false);
   end;
 end;
 
 ruleset x: line_t; checked: boolean; y: line_t; m: mask_t; value: bit_t; tie_read_first: boolean do
   rule "read and write"
-    may_read(checked) & may_write(value) & ops_left > 1 & m != 2
+    may_read(x, checked) & may_write(y, value) & ops_left > 1 & m != 2
+    & lines_fit(x, y)
   ==>
   begin
+    line_used[x] := true;
+    line_used[y] := true;
     cycle(read_op(x, checked), write_op(y, m, value), tie_read_first);
   end;
 end;
@@ -877,10 +943,13 @@ end;
 -- RESET
 
 -- A run starts with every way invalid, either after a reset, or after the owner has
--- spilled (misses need fills at once), or with that and a fill already outstanding.
+-- spilled (misses need fills at once), or with that and a fill already outstanding. The
+-- fourth start has both ways valid, the older one dirty, and a spill of a third line that
+-- has not left, so that a miss on the fourth line waits for the spill entry at once.
 procedure start_run(start: start_t);
 var
   first: boolean;
+  placed: 0..3;
 begin
   s0_read := idle_op();
   s0_write := idle_op();
@@ -912,6 +981,8 @@ begin
   queue_count := 0;
   head_in_pipe := false;
   wake := false;
+  spill_wait := false;
+  undefine parked;
   command := false;
   release_used := false;
   releasing := false;
@@ -931,6 +1002,14 @@ begin
   checked_in_flight := false;
   tracked_used := false;
   ops_left := BUDGET;
+  for x: line_t do
+    line_used[x] := false;
+  end;
+  if start = SPILLING then
+    line_limit := LINES;
+  else
+    line_limit := RUN_LINES;
+  end;
 
   -- Lines are symmetric, so the outstanding fill takes the first one.
   if start = FILLING then
@@ -952,7 +1031,37 @@ begin
         fill[0].arrived := false;
         fill[0].issued := false;
         fill[0].checked := false;
+        line_used[x] := true;
         first := false;
+      end;
+    end;
+  end;
+
+  -- Way 0 dirty and older, way 1 clean, the spill of a third line still in its entry
+  if start = SPILLING then
+    placed := 0;
+    for x: line_t do
+      if placed < 2 then
+        tag_macro[placed].valid := true;
+        tag_macro[placed].line := x;
+        tag_macro[placed].dirty := placed = 0;
+        tag_macro[placed].age := 1 - placed;
+        for i: lane_t do
+          tag_macro[placed].lane_valid[i] := true;
+        end;
+        line_used[x] := true;
+        placed := placed + 1;
+      elsif placed = 2 then
+        spill[0].busy := true;
+        spill[0].pushed := true;
+        spill[0].after_done := false;
+        spill[0].line := x;
+        for i: lane_t do
+          spill[0].lane_valid[i] := true;
+          spill[0].data[i] := 0;
+        end;
+        line_used[x] := true;
+        placed := 3;
       end;
     end;
   end;
@@ -1048,3 +1157,12 @@ cover "read of a released line after dn_release_end"
 
 cover "replay queue full"
   queue_count = REPLAY_DEPTH;
+
+cover "read from the port reaches S2 while the head waits for a spill entry"
+  queue_count > 0 & spill_wait & s2.kind = READ & !s2.replay;
+
+cover "an operation of the waiting write's line queued behind it"
+  queue_count >= 2 & spill_wait & queue[0].kind = WRITE & queue[1].line = queue[0].line;
+
+cover "a checked read leaves while a write waits for a spill entry"
+  queue_count > 0 & spill_wait & queue[0].kind = WRITE & s3.respond & s3.kind = READ;

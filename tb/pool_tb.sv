@@ -749,6 +749,108 @@ module pool_tb;
     $display("FIGURE copy_spill_lines_per_kcycle %0d", spills);
     if (nl.window_bare_beats != 0)
       fail($sformatf("throughput: %0d request beats without spill data in the copy window", nl.window_bare_beats));
+    if (fills < 500)
+      fail($sformatf("throughput: %0d fills per kcycle in the copy window, below 500", fills));
+    wait_quiet();
+  endtask
+
+  // WRITE WAITING FOR A SPILL ENTRY
+
+  // With nl_req_ready held low, every bank evicts dirty lines of set 3 until a write miss waits
+  // for a spill entry. The writes are offered four cycles apart, so that the waiting write is the
+  // only operation in the replay queue. Behind it come read hits, read misses that install zero
+  // lines, read misses that take fill entries, and a read and a write of the waiting write's
+  // line. The reads must be taken while the write still waits, and the hits and zero lines must
+  // come back in 4 or 5 cycles. The data are checked against the reference as usual.
+  localparam int SPILL_WAIT_WRITES = 10;
+  localparam int SPILL_WAIT_READS = 8;
+
+  task automatic test_spill_wait();
+    logic [7:0] dirty_owner;
+    logic [7:0] clean_owner;
+    line_addr_t evicting[BANKS][SPILL_WAIT_WRITES];
+    line_addr_t waiting[BANKS];
+    line_addr_t behind[BANKS][SPILL_WAIT_READS];
+    bit         quick[SPILL_WAIT_READS] = '{1, 1, 1, 0, 1, 1, 0, 0};   // hits and zero lines
+    longint     start;
+    longint     offered;
+
+    dirty_owner = 80;
+    clean_owner = 81;
+    nl.latency = 16;
+    nl.interleave = 0;
+
+    // resident lines of both owners
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < 4; way++) begin
+        push_write(0, dirty_owner, set_line(bank, dirty_owner, 3, way), 16'hffff, random_line());
+        push_write(1, clean_owner, set_line(bank, clean_owner, 9, way), 16'hffff, random_line());
+      end
+    wait_quiet();
+    wait_cycles(20);
+
+    // dirty victims until a write waits
+    nl.hold_ready_low = 1;
+    ports.clear_accept_log();
+    ports.log_accepts = 1;
+    start = cycle + 4;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < SPILL_WAIT_WRITES; index++) begin
+        evicting[bank][index] = line_address(0, dirty_owner, set_line(bank, dirty_owner, 3, 4 + index));
+        ports.write_line(evicting[bank][index], 16'hffff, random_line(), start + 4 * index);
+      end
+    wait_cycles(4 * SPILL_WAIT_WRITES + 60);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int taken;
+      taken = ports.write_accept_log[bank].size();
+      if (taken == 0 || taken >= SPILL_WAIT_WRITES) begin
+        fail($sformatf("bank %0d took %0d of %0d evicting writes with nl_req_ready low, so no write waits for a spill entry",
+                       bank, taken, SPILL_WAIT_WRITES));
+        waiting[bank] = evicting[bank][0];
+      end else begin
+        waiting[bank] = evicting[bank][taken - 1];
+      end
+    end
+
+    // requests behind the waiting write
+    offered = cycle + 2;
+    ports.clear_accept_log();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      behind[bank][0] = line_address(1, clean_owner, set_line(bank, clean_owner, 9, 0));
+      behind[bank][1] = line_address(1, clean_owner, set_line(bank, clean_owner, 20, 0));
+      behind[bank][2] = line_address(1, clean_owner, set_line(bank, clean_owner, 9, 1));
+      behind[bank][3] = line_address(0, dirty_owner, set_line(bank, dirty_owner, 21, 0));
+      behind[bank][4] = line_address(1, clean_owner, set_line(bank, clean_owner, 9, 2));
+      behind[bank][5] = line_address(1, clean_owner, set_line(bank, clean_owner, 22, 0));
+      behind[bank][6] = line_address(0, dirty_owner, set_line(bank, dirty_owner, 23, 0));
+      behind[bank][7] = waiting[bank];
+      for (int index = 0; index < SPILL_WAIT_READS; index++) ports.read_line(behind[bank][index], offered);
+      ports.write_line(waiting[bank], 16'h0ff0, random_line(), offered);
+    end
+    wait_cycles(40);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int taken;
+      taken = ports.read_accept_log[bank].size();
+      if (taken != SPILL_WAIT_READS)
+        fail($sformatf("bank %0d took %0d of %0d reads in 40 cycles behind a write that waits for a spill entry",
+                       bank, taken, SPILL_WAIT_READS));
+      for (int index = 0; index < taken; index++)
+        if (quick[index] &&
+            (!ports.response_cycle_of.exists(behind[bank][index]) ||
+             ports.response_cycle_of[behind[bank][index]] > ports.read_accept_log[bank][index] + 5))
+          fail($sformatf("bank %0d: the read of %s behind the waiting write did not return within 5 cycles", bank,
+                         describe(behind[bank][index])));
+      if (ports.response_cycle_of.exists(waiting[bank]) && ports.response_cycle_of[waiting[bank]] >= offered)
+        fail($sformatf("bank %0d answered the read of %s while the write of that line still waited", bank,
+                       describe(waiting[bank])));
+    end
+
+    nl.hold_ready_low = 0;
+    ports.log_accepts = 0;
+    wait_quiet();
+    for (int bank = 0; bank < BANKS; bank++) ports.read_line(waiting[bank]);
     wait_quiet();
   endtask
 
@@ -1916,6 +2018,7 @@ module pool_tb;
       "clk_reset":  test_clk_reset();
       "hclk_reset": test_hclk_reset();
       "copy":       test_copy();
+      "spill_wait": test_spill_wait();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
