@@ -89,3 +89,63 @@ The last column names the testbench runs (chapter Verification), the model prope
      - high
      - The bridge uses ``hresetn`` directly as a synchronous reset, since AHB-Lite releases it on an ``hclk`` edge.
      - ``hclk_reset`` (a write in the first cycle after ``hresetn`` rises, read back): pass, and 5 of 6 writes cut by the pulse took effect.
+
+Replay queue with an open read port
+-----------------------------------
+
+The replay rule that keeps the read port open while the head of the replay queue waits for a spill entry alone (specification, sections Bank, Ordering and Throughput, and *Bank microarchitecture*, sections Arbitration, Outcome in S2 and Replay queue) was reviewed before its RTL was written. We worked each ordering and hazard case of the specification and of *Ambanja-RF interface* (sections Operand ports, Outcome of requests to one line, Order of the pool's requests and Duties of the next level) through the rule cycle by cycle. The cases were worked by reading the text, not by simulation, and no testbench run covers the rule yet. Rows Q1 to Q5 are open, and the specification has not been changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, and result
+   * - Q1
+     - A read of line B is accepted while the head is parked and an earlier operation of B waits behind the head, and B is valid and complete in the bank. With the owner's bit set, read B and hold its fill response once its fill read has left. Hold ``nl_req_ready`` low and evict dirty lines until a write miss X waits for a spill entry and parks. Read B again, which matches B's fill entry and queues behind X. Return B's fill, which installs B complete and clean and does not wake X. At the end of the acceptance cycle of a third read of B, B is valid, complete and in no fill or spill entry, so *Ambanja-RF interface* (section Operand ports) calls it a hit due in ``c+4`` or ``c+5``. In S2 it matches the queued read and replays, and it returns only after X has a spill entry. The replay itself is needed, because the queued operation can be a write of B that was inside the bank when X entered.
+     - high
+     - Open. The definition of a hit must leave out a line with an earlier request waiting in the bank. Smallest wording: in *Ambanja-RF interface*, section Operand ports, "is not waiting for a fill or spill, and no earlier request to it waits in the bank", and in *Bank microarchitecture*, section Latencies and free orders, "no fill, spill or replay entry holds it". The bench's residency tracking then needs a matching rule.
+     - Not covered. The pipeline model has no S4 and checks no latency, and ``spill_wait`` reads no such line. By the residency rules of chapter Verification, section Read hit latency, the bench would count the third read as a hit and fail on RTL built to the rule.
+   * - Q2
+     - The queue need not drain any more. With every spill entry busy and the request channel at the bank's share, a requester offers a stream of read misses whose victims are dirty, and a write. The first read parks. Reads accepted behind it need a spill entry while the queue is not empty, so they replay to the tail, for want of a free entry or by the seventh row of the outcome table. When the head leaves, the next read passes at once, finds no spill entry because the head took the freed one, and parks, and the read port opens again. The queue is never empty, and the write port, which opens only when it is, never accepts the write. *Bank microarchitecture*, section Replay queue, still says that the queue always drains.
+     - high
+     - Open. Smallest wording, in the bank chapter's Replay queue and the specification's Replay queue item: "Only a head that was accepted while the queue was empty can park. A head that was accepted behind a parked head keeps both ports closed." The queue then drains after at most one parked group. The reads of the copy workload that join the queue wait for fill entries and never park, so its count should not change. The model must check the new bit before the RTL takes it.
+     - Not covered. The pipeline model takes at most four port operations in a run, and its deadlock check asks only that the bank drains once requests stop. The reads of ``copy`` and ``spill_wait`` have clean victims.
+   * - Q3
+     - An operation that enters the empty queue for want of a spill entry sets ``spill_wait``, but the wake-up flag is still set, by the completion of the last head or by an install or freed spill entry since then, and no sentence clears it. The new head is therefore not parked. It passes once more with the read port closed and parks only after that pass. Read this way, the clause "or an operation that enters the empty queue" of ``spill_wait`` matters only after a reset, while the count in Throughput lets each new write park at once.
+     - low
+     - Open. The text must say which is meant. Either the flag is kept while the queue is empty, so that an operation entering the empty queue passes once more before it can park (as the pipeline model and the present RTL behave), or an operation that enters the empty queue clears the flag unless a wake-up falls in the same cycle. By reading, the second form loses no wake-up, because every event before that operation's S2 cycle is seen by its own outcome, but no model has checked it.
+     - Pipeline model keeps the flag: no error, no deadlock (run copy_spec).
+   * - Q4
+     - The count in the specification, section Throughput, does not follow from the rule as written. After a head leaves, the next head starts with ``spill_wait`` clear and the completion wakes it, so it passes once before it parks. With a second write queued the read port therefore stays closed 2 to 3 cycles longer per freed spill entry than the about 4 counted. With the head alone, the next write enters the empty queue and passes again before it parks (Q3), which closes the port for about 5 more cycles. With 1 to 2 cycles per install the port is open about 5 to 9 of every 16 cycles, not about 10. An entry freed inside such a closed stretch stays idle until the next read reaches S2, up to about 8 cycles, which the fill entry budget of 32 to 41 cycles leaves out, so the worst case no longer fits in 48. A read that finds no fill entry waits behind the parked write and cannot take an entry freed meanwhile, and with four operations queued the read port stays closed until the head leaves. How often that happens depends on how far reads run ahead of writes, which the count does not bound.
+     - medium
+     - Open. The Throughput list should count the second pass, the pass of a write that enters the empty queue and the idle time of a freed entry, and say that 500 fills per kcycle is not shown by the count. The rule also changes the path of the miss workload, since a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per kcycle must be measured again on the new RTL as well.
+     - ``copy``: 470 fills per kcycle on the RTL that closes both ports (copy_spec). No run on RTL with the open read port.
+   * - Q5
+     - Wording. The specification, section Ordering, lets reads pass "a write that waits for a spill entry", but while the head is parked a read of another line passes every queued operation, reads waiting for fill entries included, and the head can be a read. The specification's Replay queue item says the read port "is then open", which reads as overriding the closes for an install and a release that *Bank microarchitecture*, section Arbitration, keeps. The bank chapter times the head's pass three or four cycles after the wake-up, and it can be two when the port registers are empty. The specification's Model checking section gives the pipeline model runs of up to five port operations, and the model and chapter Protocol models have four.
+     - low
+     - Open. Suggested: "While the head of the replay queue waits for a spill entry alone, reads of other lines may pass every queued operation", "the read port may then open, unless an install or a release closes it", "two to four cycles after the wake-up", and "up to four port operations".
+     - Reading only.
+
+These cases were worked through the rule and found kept:
+
+- Requests to one line take effect in acceptance order. Every port operation inside the bank was accepted after every queued operation, and one whose line matches any replay entry replays to the tail, so only other lines pass S2 ahead of the queue.
+- A read miss of A waits for a spill entry and a write of A is accepted one cycle later, the sequence of the model's seeded fault. The read is accepted in ``c`` and enters the empty queue in S2 in ``c+2``, and its pass makes its dirty victim the youngest way. The write's ready in ``c+1`` came from cycle ``c``, before the entry. The write is in S1 in ``c+2`` and in S2 in ``c+3``, where the read's entry is busy. It matches the queue and replays behind the read, although the set now offers it a clean victim. A write accepted in ``c+2`` reaches S2 in ``c+4`` and queues the same way, and from ``c+3`` the write port is closed. This holds only because the queue match comes first in the outcome table, ahead of the victim choice.
+- A write of A waits for a spill entry and a read of A arrives. The read port may be open, and the read matches the write's entry and queues behind it. It then returns the written lanes, merged with a refill when the owner's bit is set.
+- A read and a write of one line accepted in the same cycle. The write port is closed while the queue holds an operation, so this happens only with the queue empty, and the later of the two by the round-robin pointer queues behind the first whenever the first replays.
+- A read in the cycle after a write of its line, and two writes in consecutive cycles. Operations that pass the queue are in the normal pipeline with S3 forwarding and the S3 and S4 tag copies, and a write of a queued line queues.
+- A miss on a line in a spill buffer, and a fill read that must not overtake its own line's spill. The spill match is taken for every operation, including those that pass the queue.
+- A spill never overtakes the fill read that brought its line in. A way reserved by a fill is never a victim.
+- Installs and evictions. When the woken head is in S2, a read accepted one cycle after the wake-up may be in the read port register, and the victim choice skips its line. A read that passes the queue may evict a clean line of a later queued operation, which then misses and allocates again. Nothing is lost, because the line is clean.
+- Zero lines and the filter bit. A read of an owner whose bit is clear installs a zero line ahead of the head, which is right whatever the head does later, because the bit says that no line of the owner is at the next level. A read whose victim is dirty replays.
+- Lane-valid merges. A read that passes the queue may refill an incomplete line only when no queued operation holds that line, and while the fill is in flight every operation of the line replays.
+- Release. A release closes both ports from the command until ``dn_release_end``. Only reads can be accepted up to the command while the head is parked, and they reach S2 within the walker's 3 cycles. The walker waits for the released owner's replay entries, and a parked head drains by itself, because spills leave without the ports.
+- Fill install. It closes both ports, the port registers drain first, and S1 takes the install ahead of the head.
+- A read of another line that hits while the head is parked returns in ``c+4``, because the write port is closed and the port registers go ahead of every internal operation in S1.
+- Reset clears ``spill_wait`` with the queue, and the readies stay low until the tag clear ends.
+- Queue capacity. Let N be the queued entries plus the port operations in the port registers and in S2. With entries queued the write port is closed, and the read port is ready only when the entries busy or entering plus the port operations inside in the next cycle are at most 3, so N stays at 4 or below after one more acceptance. With the queue empty the old count of one entry and three operations behind it holds.
+- Starvation of the head. While the queue holds an operation no port operation takes a spill entry, so a freed entry waits for the head, and the wake-up closes the read port. A head that then finds no victim wakes itself, and a read head that finds no fill entry stops being parked, so the ports close and an install wakes it.
+- A replayed read never meets a hit on the output port, and ``up_done`` still follows every earlier message, because the message stream is unchanged.
