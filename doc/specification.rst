@@ -458,19 +458,106 @@ The drop adds up across the levels, so the 3% per rail is divided between them.
    * - level
      - share
      - at 0.63 V
+     - at 0.7 V (TT)
    * - inside a bank
      - 1%
      - 6.3 mV
+     - 7.0 mV
    * - top grid
      - 2%
      - 12.6 mV
+     - 14.0 mV
    * - per rail in all
      - 3%
      - 18.9 mV
+     - 21.0 mV
 
-Macros count 2.5 mW per data macro and 0.8 mW per tag macro, so 23.2 mW per bank (about 37 mA at 0.63 V) and 186 mW for the pool. Cell power comes from the activity of the hit workload.
+The sign-off analysis reads the static drop at TT, 0.7 V, at the power of the hit workload. In the bank's run each data macro counts 2.5 mW and each tag macro 0.8 mW (23.2 mW a bank). The bank's own run gives 112.9 mW, or 161.3 mA at 0.7 V, and 0.68% (4.8 mV) inside the bank, fed at its M6 pins (bank_signoff_p2). At the top the eight banks draw 903.3 mW (1.29 A), and the top's own cells add 4.6 mW (top_signoff_k), so the banks set the top's drop.
 
-The bank's drop has only been estimated with OpenROAD's analyzer on the bank_130c placement, with the macros at the figures above, every other net at an activity of 0.1 and all M6 supply pins as sources (bank_grid). With the M5 straps at a 1.35 um pitch and M6 at 5.4 um it gave 0.73% on VDD and 0.86% on VSS, inside the bank's 1%. The M5 pitch sets the drop, because the M1 and M2 rails reach M5 only where a strap crosses them. The sign-off analysis with the workload's activity has not been run at either level, and the top's grid has not been estimated.
+The analysis feeds the top over its M9 pins and hangs each bank's whole current on the middle of its 25 VDD and 25 VSS strap pins (M6, 0.288 um wide, 128 um long). All of a bank's current therefore enters the top's grid along the bank's centre line, and the grid must carry it from there. The top's grid is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - band, on the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - band and channels
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - band and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - band and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 2.16
+     - over each bank, from a grid of the bank's own
+   * - M8
+     - horizontal
+     - 1.2
+     - 5.4
+     - whole die
+   * - M9
+     - vertical
+     - 1.2
+     - 5.4
+     - whole die, the supply pins
+
+Every pitch holds one VDD and one VSS strap. M8 and M9 keep 1.5 um between straps, because the deck wants 1 um between long edges of wide M8 and M9. The M7 straps over a bank cross every strap pin 2.16 um apart, so the current at a pin's middle runs at most about 1 um along it, and they leave about a third of the M7 tracks over the banks free. The top's route has one M7 wire over a bank (top_route_k).
+
+The first grid had M7 straps every 10.8 um across the banks and M8 and M9 every 21.6 um, and it dropped 44.3 mV (6.32%) on VDD at the centre of ``g_bank[1]`` (top_signoff_k). We analysed both grids on the floorplan with the banks' power, which gives the sign-off figures to 0.1 mV, and split the drop at the worst pin along the path of largest current to an M9 pin (top_pdn_b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first grid (mV)
+     - this grid (mV)
+   * - M6, along the bank's pin
+     - 19.6
+     - 3.9
+   * - M6 to M7 vias
+     - 0.5
+     - 0.6
+   * - M7
+     - 14.5
+     - 2.0
+   * - M7 to M8 vias
+     - 0.6
+     - 0.3
+   * - M8
+     - 8.7
+     - 1.4
+   * - M8 to M9 vias
+     - 0.4
+     - 0.1
+   * - total, VDD
+     - 44.3 (6.32%)
+     - 8.2 (1.18%)
+   * - total, VSS
+     - 43.7 (6.24%)
+     - 5.1 (0.73%)
+
+M9 carries no drop, since the analysis feeds the net over its M9 pins. The worst point of this grid is the topmost VDD pin of ``g_bank[3]``. With the bank's 0.68% the drop is 1.86% per rail at most, inside the 3%. The sign-off check itself, run on top_route_k's routed layout with its grid replaced by this one and its cells at their workload power, gives the same 1.18% on VDD and 0.73% on VSS (top_pdn_b). No top has been routed on this grid yet.
+
+The drop at a pin's middle depends on how far the nearest M7 strap of its net lies from the bank's centre line. With the banks' M7 straps shifted to put the centre line midway between two VDD straps, and then midway between two VSS straps, the drop was 1.18% and 1.02% on VDD and 0.95% and 1.11% on VSS (top_pdn_b), so the top's share stays under 1.2% wherever the straps fall.
 
 Vt
 ~~

@@ -24,8 +24,12 @@ add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spa
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.0
+
+# M8 and M9 repeat every 5.4 um, so that no M7 strap over a bank runs more than a few um
+# to M8 and no M8 strap more than 2.7 um to an M9 pin. At 21.6 um the M7 and M8 runs lost
+# 23 mV at a bank's centre (top_pdn_b). Wide M8 and M9 need 1 um between long edges.
+add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -44,8 +48,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend bank_cells [$master getName]
   }
 }
+# Each bank gets M7 straps of its own every 2.16 um, which replace the core's M7 over it.
+# The drop analysis hangs a bank's whole current on the middle of each M6 strap pin, and
+# with M7 every 10.8 um that current ran up to 5.4 um along the 0.288 um pin: 20 mV of
+# the 44 mV at the banks' centres (top_pdn_b). The top routes almost nothing over the
+# banks, and the straps leave about a third of the M7 tracks there free.
 define_pdn_grid -name bank -macro -cells $bank_cells -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.128 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
