@@ -45,7 +45,7 @@ The operand slices hold 1,141 pins per bank (9,128 in all) at every other M5 tra
 Supplies and IR drop
 --------------------
 
-The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, 52 for each net, 1.6 um wide, running the full height of the block at a pitch of 21.6 um (``VSS`` from x = 5.2 um, ``VDD`` from x = 8.4 um). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps, and M5 and M6 in the band.
+The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, about 208 for each net, 1.2 um wide, running the full height of the block in pairs on a pitch of 5.4 um with 1.5 um between a ``VDD`` and a ``VSS`` strap (flow of commit ``51891af``, top_pdn_b; the top of record, top_route_h, still has the earlier straps of 1.6 um on 21.6 um). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps (every 2.16 um over the banks), and M5 and M6 in the band.
 
 The specification allows 3% of static drop per rail from the M9 pins to any cell, shared between the levels. The chip's own drop down to M9 comes on top of it.
 
@@ -62,8 +62,8 @@ The specification allows 3% of static drop per rail from the M9 pins to any cell
      - bank_signoff_p2
    * - top grid, with the banks
      - 2% (12.6 mV)
-     - 6.32% on ``VDD``, 6.24% on ``VSS``, at the banks' centres, with ideal supplies at the M9 pins; open
-     - top_signoff_h
+     - 6.32% on ``VDD``, 6.24% on ``VSS``, at the banks' centres, with ideal supplies at the M9 pins; open. With the grid of commit ``51891af`` the same analysis read 1.18% and 0.73% on top_route_k's layout regridded, not yet on a top routed with it
+     - top_signoff_h, top_pdn_b
 
 Power at TT is 112.9 mW for a bank (bank_signoff_p2) and 907.7 mW for the pool with its eight banks (top_signoff_h). Both rest on the register files' own figures, so they are estimates.
 
