@@ -48,7 +48,24 @@ flat-timing:
 # Every check runs even when an earlier one fails, and the target fails if any did.
 own-checks:
 	status=0; \
-	for check in scan-shift-bank scan-shift-top slvt-share flat-timing; do \
+	for check in scan-shift-bank scan-shift-top slvt-share flat-timing port-buffers; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
+
+# The ports that run straight into a bank pin have no room for a buffer at the top, and
+# sign-off cannot see the bank's own port buffer through its abstract. This checks that
+# each reaches exactly one bank pin and meets a buffer first inside the bank.
+PORTS_TOP_DB ?= build/top/final.odb
+PORTS_BANK_DB ?= build/bank/final.odb
+port-buffers:
+	mkdir -p $(CHECKS_BUILD)
+	PORTS_MODE=top PORTS_DB=$(PORTS_TOP_DB) PORTS_LIST=$(CHECKS_BUILD)/straight_ports.txt \
+	  timeout 600 openroad -no_splash -exit -threads 1 scripts/port_buffers.tcl > $(CHECKS_BUILD)/port_buffers_top.log 2>&1; \
+	  grep -E '^(port_buffers|PORT BUFFERS)' $(CHECKS_BUILD)/port_buffers_top.log || tail -n 20 $(CHECKS_BUILD)/port_buffers_top.log
+	grep -q '^PORT BUFFERS PASS$$' $(CHECKS_BUILD)/port_buffers_top.log
+	PORTS_MODE=bank PORTS_DB=$(PORTS_BANK_DB) PORTS_LIST=$(CHECKS_BUILD)/straight_ports.txt \
+	  timeout 600 openroad -no_splash -exit -threads 1 scripts/port_buffers.tcl > $(CHECKS_BUILD)/port_buffers_bank.log 2>&1; \
+	  grep -E '^(port_buffers|PORT BUFFERS)' $(CHECKS_BUILD)/port_buffers_bank.log | tail -n 20 || tail -n 20 $(CHECKS_BUILD)/port_buffers_bank.log
+	grep -q '^PORT BUFFERS PASS$$' $(CHECKS_BUILD)/port_buffers_bank.log
+.PHONY: port-buffers
