@@ -87,7 +87,7 @@ Internal operations (2 to 4) go in only when both port registers are empty. To m
 - while the bank's reset is asserted and until the tag clear has ended
 - while a fill install is pending
 - from a release command until ``dn_release_end`` (see `Walker`_)
-- while the replay queue holds an operation, and from the cycle after an operation enters it, except that the read port stays open while the head is parked for a spill entry (see `Replay queue`_)
+- while the replay queue holds an operation, and from the cycle after an operation enters it, except that the read port may open while the head is parked for a spill entry (see `Replay queue`_)
 
 S0 operations still drain while the ports are closed, so a read that was accepted is never held behind an internal operation.
 
@@ -252,9 +252,9 @@ An operation that replays keeps its place in acceptance order. An operation from
 
 The head is sent again after something that may have unblocked it: a fill install taken into S1 (its entry is free when the head reaches S2), a spill entry that became free, the completion of the previous head, or a replay for want of a victim, which clears within a cycle or two. These wake-ups are kept in one flag, so an event that falls in the same cycle as a failed pass is not lost.
 
-The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. The readies fall one cycle later, because they are registered. The write port stays closed until the queue has drained, and so does the read port unless the head is parked as described below. Entries of the queue are never blocked by a later operation, so the queue always drains.
+The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. The readies fall one cycle later, because they are registered. The write port stays closed until the queue has drained, and so does the read port unless the head is parked as described below.
 
-A write miss whose dirty victim finds no free spill entry can wait for a whole spill of the request channel, about 16 cycles under full load. Keeping the reads out for that long starves the fill reads of spill beats to ride on (see the specification, section Throughput), so the read port stays open behind such a write. The bank keeps one more flag for this:
+A write miss whose dirty victim finds no free spill entry can wait for a whole spill of the request channel, about 16 cycles under full load. Keeping the reads out for that long starves the fill reads of spill beats to ride on (see the specification, section Throughput), so the read port stays open behind such a write. The bank keeps two more kinds of state for this:
 
 .. list-table::
    :header-rows: 1
@@ -265,16 +265,22 @@ A write miss whose dirty victim finds no free spill entry can wait for a whole s
    * - ``spill_wait``
      - in S2, when the head, or an operation that enters the empty queue, replays only because no spill entry is free (a read miss that lacks a fill entry too counts)
      - in S2, when the head completes or replays for another reason, and by reset
+   * - ``behind``, one bit in the read port register, the S2 register and each entry
+     - when a read is accepted while the queue holds an operation
+     - with the operation
 
-The head is parked while ``spill_wait`` is set, the wake-up flag is clear and the head is not in the pipeline. The rules are then:
+The head is parked while ``spill_wait`` is set, the wake-up flag is clear, the head is not in the pipeline and its ``behind`` bit is clear. The rules are then:
 
 - Only a spill entry that becomes free wakes a parked head. An install, or a port operation that replays for want of a victim, does not. The head's own pass keeps every wake-up, so a head that finds no victim on that pass still wakes itself.
-- While the queue holds an operation, a port operation whose miss would take a spill entry replays, even when an entry is free. A freed spill entry thus waits for the head, which passes three or four cycles after the wake-up.
-- A port operation whose line matches a queued operation replays as before, so only operations of other lines pass the head. Reads of other lines that hit, install a zero line or take a fill entry complete in their first pass.
+- An operation that enters the empty queue clears the wake-up flag, unless a wake-up falls in the same cycle. Every earlier event is seen by its own outcome in S2, so a write that enters for want of a spill entry is parked from the next cycle without passing again.
+- While the queue holds an operation, a port operation whose miss would take a spill entry replays, even when an entry is free. A freed spill entry thus waits for the head, which passes two to four cycles after the wake-up (two when the port registers are empty).
+- A port operation whose line matches a queued operation replays as before, so only operations of other lines pass the queued ones. Reads of other lines that hit, install a zero line or take a fill entry complete in their first pass.
 - The read port is ready in the next cycle only if the queue has an entry for every port operation that will then be inside the bank (in S2 or a port register) and for one more. With ``c`` entries busy or entering and ``n`` such operations, it is closed when ``c + n`` is 4 or more. This keeps the count of queued and unresolved port operations at four at most. With the queue empty the condition always holds, so the readies are those described above.
-- The wake-up closes the read port like any internal operation, and the port registers drain before the head's pass.
+- The wake-up, an install and a release close the read port as before, and the port registers drain before the head's pass.
 
-The write port stays closed while the queue holds an operation, because a write behind a waiting write usually needs a spill entry as well and would only take a queue entry. The rule adds the ``spill_wait`` flag and a count of busy entries, and no entry.
+The write port stays closed while the queue holds an operation, because a write behind a waiting write usually needs a spill entry as well and would only take a queue entry.
+
+An operation with ``behind`` set never parks, so both ports stay closed while it is at the head. This is what makes the queue drain. Without it, a stream of read misses with dirty victims keeps the queue busy for ever. Each of them replays behind the parked head, becomes the head when it leaves, finds that the head took the freed spill entry, and parks, and the write port never opens. With it, a port operation is accepted while the queue holds an operation only behind a head that was accepted with the queue empty. Such operations are at most four in one busy period of the queue (the one that entered the empty queue and the three that were inside the bank), and they leave the queue ahead of every operation with ``behind`` set. Once the first of those is at the head, no port operation joins, and the rest pass as spills leave and fills return, which needs no port. The rule adds ``spill_wait``, six ``behind`` bits and a count of busy entries, and no entry.
 
 Message stream
 --------------
@@ -463,13 +469,13 @@ The testbench can rely on these figures.
    * - read that takes a fill entry
      - S4 of its install, three cycles after the last fill beat when no port operation is waiting
    * - read or write that replays
-     - no bound at the bank, and the ports stay closed meanwhile, except the read port behind a head parked for a spill entry
+     - no bound at the bank, and the write port stays closed meanwhile, and the read port too except while the head is parked for a spill entry
    * - first message of a miss
      - ``up_valid`` in ``c+4`` for a fill read alone and in ``c+5`` for a spill, when the stream is empty
    * - occupancy event
      - in ``c+3``
 
-A read counts as a hit when, at the end of the cycle in which it is accepted, its line is valid and complete in the bank and no fill or spill entry holds it. The miss of an operation that is in S2 in that same cycle can still evict the line, and the read then misses.
+A read counts as a hit when, at the end of the cycle in which it is accepted, its line is valid and complete in the bank and no fill, spill or replay entry holds it. A replay entry of the line can outlast the fill that it waited for, because the entry passes only when it reaches the head of the queue. The miss of an operation that is in S2 in that same cycle can still evict the line, and the read then misses.
 
 These orders are free, and the testbench must accept any of them:
 

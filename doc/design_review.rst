@@ -93,7 +93,7 @@ The last column names the testbench runs (chapter Verification), the model prope
 Replay queue with an open read port
 -----------------------------------
 
-The replay rule that keeps the read port open while the head of the replay queue waits for a spill entry alone (specification, sections Bank, Ordering and Throughput, and *Bank microarchitecture*, sections Arbitration, Outcome in S2 and Replay queue) was reviewed before its RTL was written. We worked each ordering and hazard case of the specification and of *Ambanja-RF interface* (sections Operand ports, Outcome of requests to one line, Order of the pool's requests and Duties of the next level) through the rule cycle by cycle. The cases were worked by reading the text, not by simulation, and no testbench run covers the rule yet. Rows Q1 to Q5 are open, and the specification has not been changed for them.
+The replay rule that keeps the read port open while the head of the replay queue waits for a spill entry alone (specification, sections Bank, Ordering and Throughput, and *Bank microarchitecture*, sections Arbitration, Outcome in S2 and Replay queue) was reviewed before its RTL was written. We worked each ordering and hazard case of the specification and of *Ambanja-RF interface* (sections Operand ports, Outcome of requests to one line, Order of the pool's requests and Duties of the next level) through the rule cycle by cycle. The cases were worked by reading the text, not by simulation, and no testbench run covers the rule yet. Rows Q1 to Q5 were then decided and the specification, the interface, the bank chapter, the pipeline model and the testbench's residency rules changed as each row's decision says. The RTL of the rule is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -107,28 +107,28 @@ The replay rule that keeps the read port open while the head of the replay queue
    * - Q1
      - A read of line B is accepted while the head is parked and an earlier operation of B waits behind the head, and B is valid and complete in the bank. With the owner's bit set, read B and hold its fill response once its fill read has left. Hold ``nl_req_ready`` low and evict dirty lines until a write miss X waits for a spill entry and parks. Read B again, which matches B's fill entry and queues behind X. Return B's fill, which installs B complete and clean and does not wake X. At the end of the acceptance cycle of a third read of B, B is valid, complete and in no fill or spill entry, so *Ambanja-RF interface* (section Operand ports) calls it a hit due in ``c+4`` or ``c+5``. In S2 it matches the queued read and replays, and it returns only after X has a spill entry. The replay itself is needed, because the queued operation can be a write of B that was inside the bank when X entered.
      - high
-     - Open. The definition of a hit must leave out a line with an earlier request waiting in the bank. Smallest wording: in *Ambanja-RF interface*, section Operand ports, "is not waiting for a fill or spill, and no earlier request to it waits in the bank", and in *Bank microarchitecture*, section Latencies and free orders, "no fill, spill or replay entry holds it". The bench's residency tracking then needs a matching rule.
-     - Not covered. The pipeline model has no S4 and checks no latency, and ``spill_wait`` reads no such line. By the residency rules of chapter Verification, section Read hit latency, the bench would count the third read as a hit and fail on RTL built to the rule.
+     - Open. The definition of a hit must leave out a line with an earlier request waiting in the bank. Smallest wording: in *Ambanja-RF interface*, section Operand ports, "is not waiting for a fill or spill, and no earlier request to it waits in the bank", and in *Bank microarchitecture*, section Latencies and free orders, "no fill, spill or replay entry holds it". The bench's residency tracking then needs a matching rule. Decision: accepted with the suggested wording. *Ambanja-RF interface*, section Operand ports, now calls a read a hit only when its line is complete in the bank, is not waiting for a fill or spill, and has no earlier request waiting in the bank, and the outcome table there names such a line. *Bank microarchitecture*, section Latencies and free orders, says that no fill, spill or replay entry holds it, and the specification, section Life of a line, states the case. Chapter Verification, section Read hit latency, adds two residency rules, and the testbench follows them. A line does not count while a read of it that was not counted as a hit is outstanding. After a write accepted while the line did not count, it counts again only once a later read of it has returned or the write port has been seen ready four cycles after the write. Fixed in the documents and the testbench, open in the RTL.
+     - Not covered. The pipeline model has no S4 and checks no latency, and ``spill_wait`` reads no such line. By the residency rules of chapter Verification, section Read hit latency, the bench would count the third read as a hit and fail on RTL built to the rule. Decision: the bench on the present RTL (run copy_rule) passes every run that passed before. The new rules count 18 fewer reads as hits in ``hazards`` and one fewer in three other runs. No bench run builds the case, and it cannot occur on the present RTL.
    * - Q2
      - The queue need not drain any more. With every spill entry busy and the request channel at the bank's share, a requester offers a stream of read misses whose victims are dirty, and a write. The first read parks. Reads accepted behind it need a spill entry while the queue is not empty, so they replay to the tail, for want of a free entry or by the seventh row of the outcome table. When the head leaves, the next read passes at once, finds no spill entry because the head took the freed one, and parks, and the read port opens again. The queue is never empty, and the write port, which opens only when it is, never accepts the write. *Bank microarchitecture*, section Replay queue, still says that the queue always drains.
      - high
-     - Open. Smallest wording, in the bank chapter's Replay queue and the specification's Replay queue item: "Only a head that was accepted while the queue was empty can park. A head that was accepted behind a parked head keeps both ports closed." The queue then drains after at most one parked group. The reads of the copy workload that join the queue wait for fill entries and never park, so its count should not change. The model must check the new bit before the RTL takes it.
-     - Not covered. The pipeline model takes at most four port operations in a run, and its deadlock check asks only that the bank drains once requests stop. The reads of ``copy`` and ``spill_wait`` have clean victims.
+     - Open. Smallest wording, in the bank chapter's Replay queue and the specification's Replay queue item: "Only a head that was accepted while the queue was empty can park. A head that was accepted behind a parked head keeps both ports closed." The queue then drains after at most one parked group. The reads of the copy workload that join the queue wait for fill entries and never park, so its count should not change. The model must check the new bit before the RTL takes it. Decision: accepted. Every read accepted while the queue holds an operation carries a ``behind`` bit through the read port register, the S2 register and its entry, and a head with that bit set never parks, so both ports stay closed while it is at the head. The bank chapter, section Replay queue, gives the drain argument: at most four heads per busy period of the queue can park, and they leave ahead of every operation accepted behind them. Fixed in the documents and the pipeline model, open in the RTL.
+     - Not covered. The pipeline model takes at most four port operations in a run, and its deadlock check asks only that the bank drains once requests stop. The reads of ``copy`` and ``spill_wait`` have clean victims. Decision: the pipeline model now checks the invariant that a head accepted behind the queue keeps both readies low, and covers such a head waiting for a spill entry. The seeded fault ``late_head_parks`` drops the bit from the parked condition and must be found. Rumur checks no fairness, and a run takes four port operations, so the endless stream itself is argued, not model checked. Run copy_rule: no error and no deadlock in 29,404,460 states, the cover hit 120,338 times, and the fault found after 10,485,621 states, by that invariant.
    * - Q3
      - An operation that enters the empty queue for want of a spill entry sets ``spill_wait``, but the wake-up flag is still set, by the completion of the last head or by an install or freed spill entry since then, and no sentence clears it. The new head is therefore not parked. It passes once more with the read port closed and parks only after that pass. Read this way, the clause "or an operation that enters the empty queue" of ``spill_wait`` matters only after a reset, while the count in Throughput lets each new write park at once.
      - low
-     - Open. The text must say which is meant. Either the flag is kept while the queue is empty, so that an operation entering the empty queue passes once more before it can park (as the pipeline model and the present RTL behave), or an operation that enters the empty queue clears the flag unless a wake-up falls in the same cycle. By reading, the second form loses no wake-up, because every event before that operation's S2 cycle is seen by its own outcome, but no model has checked it.
-     - Pipeline model keeps the flag: no error, no deadlock (run copy_spec).
+     - Open. The text must say which is meant. Either the flag is kept while the queue is empty, so that an operation entering the empty queue passes once more before it can park (as the pipeline model and the present RTL behave), or an operation that enters the empty queue clears the flag unless a wake-up falls in the same cycle. By reading, the second form loses no wake-up, because every event before that operation's S2 cycle is seen by its own outcome, but no model has checked it. Decision: the second form. An operation that enters the empty queue clears the wake-up flag unless a wake-up falls in the same cycle, so a write that enters for want of a spill entry parks at once. The specification's Replay queue item and the bank chapter's section Replay queue say so. The pipeline model was changed to clear the flag and checks it. Fixed in the documents and the model, open in the RTL, which today keeps the flag.
+     - Pipeline model keeps the flag: no error, no deadlock (run copy_spec). Decision: with the flag cleared at entry the pipeline model gives no error, no deadlock and every cover hit (run copy_rule, 29,404,460 states).
    * - Q4
      - The count in the specification, section Throughput, does not follow from the rule as written. After a head leaves, the next head starts with ``spill_wait`` clear and the completion wakes it, so it passes once before it parks. With a second write queued the read port therefore stays closed 2 to 3 cycles longer per freed spill entry than the about 4 counted. With the head alone, the next write enters the empty queue and passes again before it parks (Q3), which closes the port for about 5 more cycles. With 1 to 2 cycles per install the port is open about 5 to 9 of every 16 cycles, not about 10. An entry freed inside such a closed stretch stays idle until the next read reaches S2, up to about 8 cycles, which the fill entry budget of 32 to 41 cycles leaves out, so the worst case no longer fits in 48. A read that finds no fill entry waits behind the parked write and cannot take an entry freed meanwhile, and with four operations queued the read port stays closed until the head leaves. How often that happens depends on how far reads run ahead of writes, which the count does not bound.
      - medium
-     - Open. The Throughput list should count the second pass, the pass of a write that enters the empty queue and the idle time of a freed entry, and say that 500 fills per kcycle is not shown by the count. The rule also changes the path of the miss workload, since a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per kcycle must be measured again on the new RTL as well.
-     - ``copy``: 470 fills per kcycle on the RTL that closes both ports (copy_spec). No run on RTL with the open read port.
+     - Open. The Throughput list should count the second pass, the pass of a write that enters the empty queue and the idle time of a freed entry, and say that 500 fills per kcycle is not shown by the count. The rule also changes the path of the miss workload, since a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per kcycle must be measured again on the new RTL as well. Decision: accepted. The specification, section Throughput, now counts the closed stretches with the fixed rule in a table (4 to 11 of every 16 cycles, so the read port is open 5 to 12), counts the fill entry's hold at 32 to 41 cycles plus idle time, and says that the worst case exceeds the 48 cycles of three entries. It says that 500 fills per 1,000 cycles is expected only where a bench run on the new RTL measures it, that the miss workload must be measured again, and that a fourth line buffer or a deeper queue would be the next step, neither of which is added.
+     - ``copy``: 470 fills per kcycle on the RTL that closes both ports (copy_spec). No run on RTL with the open read port. Decision: the new count was made by reading, and nothing has measured it.
    * - Q5
      - Wording. The specification, section Ordering, lets reads pass "a write that waits for a spill entry", but while the head is parked a read of another line passes every queued operation, reads waiting for fill entries included, and the head can be a read. The specification's Replay queue item says the read port "is then open", which reads as overriding the closes for an install and a release that *Bank microarchitecture*, section Arbitration, keeps. The bank chapter times the head's pass three or four cycles after the wake-up, and it can be two when the port registers are empty. The specification's Model checking section gives the pipeline model runs of up to five port operations, and the model and chapter Protocol models have four.
      - low
-     - Open. Suggested: "While the head of the replay queue waits for a spill entry alone, reads of other lines may pass every queued operation", "the read port may then open, unless an install or a release closes it", "two to four cycles after the wake-up", and "up to four port operations".
-     - Reading only.
+     - Open. Suggested: "While the head of the replay queue waits for a spill entry alone, reads of other lines may pass every queued operation", "the read port may then open, unless an install or a release closes it", "two to four cycles after the wake-up", and "up to four port operations". Decision: accepted. The specification, section Ordering, and its Replay queue item, and the bank chapter, sections Arbitration and Replay queue, use the suggested wording, and the specification's Model checking section gives four port operations.
+     - Reading only. Decision: no check beyond reading.
 
 These cases were worked through the rule and found kept:
 

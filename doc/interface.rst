@@ -107,7 +107,7 @@ The top carries eight copies of each operand port, packed by bank: slice ``k`` o
 
 A request is accepted in the cycle in which its valid and ready are both high. The readies depend on no input in the same cycle. A read and a write can be accepted in the same cycle.
 
-Read responses can leave out of order, because a miss returns later than a hit accepted after it. The tag is only carried, so the requester decides whether tags are reused. A read hit accepted in cycle ``c`` returns in cycle ``c+4``, or ``c+5`` when an operation of the write port goes first. The specification's limit is 6 cycles for every read hit. A hit is a read whose line, at the end of its acceptance cycle, is in the bank with all 16 lanes valid and is not waiting for a fill or spill.
+Read responses can leave out of order, because a miss returns later than a hit accepted after it. The tag is only carried, so the requester decides whether tags are reused. A read hit accepted in cycle ``c`` returns in cycle ``c+4``, or ``c+5`` when an operation of the write port goes first. The specification's limit is 6 cycles for every read hit. A hit is a read whose line, at the end of its acceptance cycle, is in the bank with all 16 lanes valid, is not waiting for a fill or spill, and has no earlier request waiting in the bank. A request can wait in the bank for as long as the next level takes to free a spill entry, so a read of a line with an earlier request still waiting is not a hit, even when the line itself is present and complete.
 
 Outcome of requests to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +129,7 @@ Requests to one (space, owner, line) take effect in the order in which they are 
      - returns zero in every lane
    * - read of a line whose lanes were only partly written
      - returns the written lanes and zero in the others (the next level supplies zeros for lanes never written)
-   * - read or write to a line whose fill or spill is in flight
+   * - read or write to a line whose fill or spill is in flight, or with an earlier request still waiting in the bank
      - waits inside the bank and then takes effect in acceptance order; only its latency changes
    * - read and write to different lines
      - independent; responses to reads may leave in any order

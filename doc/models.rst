@@ -20,16 +20,16 @@ Running the models
      - result
    * - messages
      - 1,585,574
-     - 147 s
-     - 91 s
+     - 296 s
+     - 43 s
      - no error, no deadlock, traffic always drains, every cover hit
    * - pipeline
-     - 29,184,251
-     - 1,099 s
-     - 6 s
+     - 29,404,460
+     - 799 s
+     - 7 s
      - no error, no deadlock, every cover hit
 
-The figures are from run copy_spec (``make -C model all faults THREADS=3``), with the open read port behind a head parked for a spill entry. Before that rule the pipeline model had 6,558,129 states from three start states and three lines. The seeded faults are listed with their results under `What was found`_. Times are for three threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model spends most of its time in the liveness pass, which runs on one thread.
+The figures are from run copy_rule (``make -C model all faults THREADS=4``), with the open read port behind a head parked for a spill entry, the ``behind`` bits and the wake-up flag cleared at entry into the empty queue. In run copy_spec, before the ``behind`` bits and with the flag kept, the pipeline model had 29,184,251 states, and before the open read port 6,558,129 from three start states and three lines. The seeded faults are listed with their results under `What was found`_. Times are for four threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model's time includes about 160 s in which its verifier was stopped while the testbench ran. The message model spends most of its time in the liveness pass, which runs on one thread.
 
 Data is tracked in a reduced form in both models. In the message model every copy of a lane is ``ZERO`` (never written), ``CURRENT`` (the last write) or ``STALE`` (any older value), and a write turns every other current copy of its lane stale. In the pipeline model a write carries one bit, at most one write in a run carries 1, and one read at a time is compared with the value it must return. A lost, stale or early value can always be exposed by choosing the write that carries 1, so both forms are exact for the data property.
 
@@ -109,7 +109,7 @@ Pipeline model
    * - filter
      - one bit, read in S2 and written in S3 with no bypass
    * - ports
-     - One port register each, registered readies computed from the next state, and both ports accepting in the same cycle, with ties ordered either way. The ports close for a release (from the command until ``dn_release_end``), for a pending install, while the replay queue holds an operation, and from the cycle in which one enters it. The read port stays open while the head is parked for a spill entry, as long as the queue has an entry for every port operation in S2 or a port register and for one more.
+     - One port register each, registered readies computed from the next state, and both ports accepting in the same cycle, with ties ordered either way. The ports close for a release (from the command until ``dn_release_end``), for a pending install, while the replay queue holds an operation, and from the cycle in which one enters it. The read port may open while the head is parked for a spill entry, as long as the queue has an entry for every port operation in S2 or a port register and for one more. A read accepted while the queue holds an operation carries a ``behind`` bit into S2 and into its entry.
    * - S1
      - the older port register, then fill install, walker step and replay head, loaded straight into S2, with an install possible in the cycle in which its last beat lands
    * - S2
@@ -119,7 +119,7 @@ Pipeline model
    * - entries
      - one fill entry and one spill entry
    * - replay queue
-     - four entries in acceptance order, the head passing alone, the wake-up flag, the ``spill_wait`` flag with its filter on wake-ups, and the replay of a port operation that would take a spill entry while the queue holds an operation
+     - four entries in acceptance order, the head passing alone, the wake-up flag (cleared when an operation enters the empty queue, unless a wake-up falls in that cycle), the ``spill_wait`` flag with its filter on wake-ups, the ``behind`` bit that keeps a head from parking, and the replay of a port operation that would take a spill entry while the queue holds an operation
    * - walker
      - a release command in any cycle of a run, the three-cycle wait, the wait for the fill, spill and replay entries, one walk step, and the done pushed in S3
    * - next level
@@ -134,7 +134,8 @@ The model leaves out:
 - more than one set, so the set matches of S1 always hit
 - the S4 response register, so a read is compared as it leaves S3
 - the lane-1-only mask and the zero mask, more than one owner, ``dn_over`` preferences and occupancy events
-- the tag clear after a reset, which the start states replace.
+- the tag clear after a reset, which the start states replace
+- an endless stream of requests. Rumur checks no fairness, and a run takes four port operations, so the model cannot show that the queue drains under a stream of reads. It checks instead the invariant from which the bank chapter (section Replay queue) derives the drain.
 
 Properties:
 
@@ -157,8 +158,10 @@ Properties:
      - invariant: the ages of the set are a permutation
    * - no deadlock
      - Rumur's deadlock check. With the ports closed and the budget spent, a bank that cannot drain stops changing, which the check reports.
+   * - the replay queue drains
+     - invariant: while the head of the queue is an operation that was accepted while the queue held an operation, both readies are low
 
-The run must reach an S2 that takes its set from the S4 copy, a filter read that misses the write of the operation in S3, an operation accepted in the command cycle that reaches S2 one cycle before the walker checks the entries, a checked read after ``dn_release_end``, a full replay queue, a read from the port in S2 while the head waits for a spill entry, a later operation of the waiting write's line queued behind it, and a checked read that leaves while a write waits for a spill entry.
+The run must reach an S2 that takes its set from the S4 copy, a filter read that misses the write of the operation in S3, an operation accepted in the command cycle that reaches S2 one cycle before the walker checks the entries, a checked read after ``dn_release_end``, a full replay queue, a read from the port in S2 while the head waits for a spill entry, a later operation of the waiting write's line queued behind it, a checked read that leaves while a write waits for a spill entry, and a read accepted behind a waiting head that waits for a spill entry at the head itself.
 
 What was found
 --------------
@@ -167,7 +170,7 @@ The design as *Bank microarchitecture* and *Top level* state it gave no error, n
 
 The first run of the fourth start state deadlocked. The filter on wake-ups then also applied to the head's own pass: a parked write passed after a spill had left, found both ways blocked, and its replay for want of a victim did not wake it. The bank chapter now keeps every wake-up during the head's own pass.
 
-Each seeded fault below is part of ``make -C model faults``, and the verifier must report it. The verifiers run on several threads, so the first error found, and the states searched to reach it, differ from run to run. The counts of the pipeline rows other than the last are from the model before its fourth start state. In run copy_spec they were 516,881 (no forwarding), 995,608 (no S4 copy), 7,055,861 (ports open at the walk) and 2,131,723 (short wait), and the message model's rows took 392, 1,397 and 1,856,190.
+Each seeded fault below is part of ``make -C model faults``, and the verifier must report it. The verifiers run on several threads, so the first error found, and the states searched to reach it, differ from run to run. The counts of the first four pipeline rows are from the model before its fourth start state, and that of the fifth from run copy_spec. In run copy_rule they were 409,197 (no forwarding), 819,682 (no S4 copy), 3,468,754 (ports open at the walk), 2,023,674 (short wait) and 10,302,879 (queue passed), and the message model's rows took 2,790, 2,405 and 473,113.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +211,17 @@ Each seeded fault below is part of ``make -C model faults``, and the verifier mu
      - pipeline
      - 11,539,433
      - A read miss of ``A`` waits for the spill entry and a write of ``A`` is accepted in the next cycle. The read's pass made its victim the youngest way, so the write finds a clean victim and allocates ``A`` at once. The read then hits and returns the later write.
+   * - a head accepted behind a parked head may park as well
+     - pipeline
+     - 10,485,621 (run copy_rule)
+     - A read miss of ``A`` parks for the spill entry, after a write hit has made the other way dirty too. The spill of ``C`` leaves, and a read of ``C`` is accepted behind the parked head, finds a dirty victim and queues by the spill entry rule. ``A`` takes the freed entry and leaves, the read of ``C`` becomes the head, finds no spill entry and parks, and the read port opens again with the queue still busy. The invariant on the readies fails.
 
 We also found that the order at ``nl_req_*`` is not the bank's own order any more. A spill beat may leave ahead of a fill read that its bank sent earlier and the arbiter holds, or take that read in its own beat, where the spill is served first (the second cover of the message model). The lines always differ, so no outcome changes and the duties of the next level hold. This contradicts the first and third points of *Ambanja-RF interface*, section Order of the pool's requests, which speak of the bank's own order and of pairing with a spill of another bank only. It also contradicts *Top level*, section Spill/fill arbiter, which says that a later message of the held read's bank waits until the read has left.
 
 Counterexamples
 ---------------
 
-Each trace below was found on a variant with one fault, and is a case that the testbench should run on the design. The first seven come from the variants of ``make -C model faults``. The last two come from the earlier pipeline model, with a replay queue of three and with an install that did not set the wake-up flag. Lines ``A`` and ``B`` belong to one owner and map to the same set of one bank. Where a case says so, the owner's filter bit must be set first. To set it, write five lines of the owner that map to the same set of the bank (for example lines ``b + 256*k`` for ``k`` = 0 to 4 in bank ``b``, which all have set index ``owner[4:0]``). The fifth write evicts a dirty line and spills it.
+Each trace below was found on a variant with one fault, and is a case that the testbench should run on the design. The first eight come from the variants of ``make -C model faults``. The last two come from the earlier pipeline model, with a replay queue of three and with an install that did not set the wake-up flag. Lines ``A`` and ``B`` belong to one owner and map to the same set of one bank. Where a case says so, the owner's filter bit must be set first. To set it, write five lines of the owner that map to the same set of the bank (for example lines ``b + 256*k`` for ``k`` = 0 to 4 in bank ``b``, which all have set index ``owner[4:0]``). The fifth write evicts a dirty line and spills it.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +250,9 @@ Each trace below was found on a variant with one fault, and is a case that the t
    * - write behind a read that waits for a spill entry
      - With the bit set, fill a set with dirty lines and hold ``nl_req_ready`` low until every spill entry is busy. Read ``A``, a miss of that set whose victim is dirty, and write ``A`` in the next cycle. Then raise ``nl_req_ready``.
      - the read returns ``A`` as it was before the write (zero for a line never written), and a later read returns the write's lanes
+   * - read behind a parked head
+     - With the bit set, fill a set with dirty lines and hold ``nl_req_ready`` low until every spill entry is busy. Write a miss of the set, which waits for a spill entry. Offer a stream of read misses of the set, whose victims are dirty, and one write of another set. Raise ``nl_req_ready`` after about 50 cycles.
+     - the reads accepted behind the waiting write never park, the queue drains, and the write of the other set is accepted
    * - replay queue full
      - Read ``A`` (a miss, so its fill read leaves) and hold the fill response. Read ``A`` in each of the next two cycles, and read ``A`` together with a write of ``A`` in the cycle after. Then return the fill.
      - the four later operations park, nothing is lost, the first three reads return the next level's contents of ``A`` (zero), the last read returns the line either wholly with or wholly without the write, and a later read returns the write's lanes
@@ -269,3 +279,5 @@ The models fix these points, which the specification and the chapters leave open
 - A fill entry is freed by its install and never earlier, so a fill id is used again only after both of its beats have returned.
 - The read port may stay open behind a head that waits for a spill entry alone. A port operation of a queued line must still join the queue, or a write accepted one cycle after a waiting read of its line can complete first, because the read's pass has aged the victim that the read was waiting to evict.
 - While the head is parked, only a freed spill entry may wake it, but the head's own pass must keep every wake-up. A port operation must not take a spill entry while the queue holds one, so that the freed entry goes to the head.
+- Only a head that was accepted while the queue was empty may park. Otherwise a stream of reads with dirty victims keeps the queue busy, each read parking in turn, and the write port never opens.
+- An operation that enters the empty queue may clear the wake-up flag, provided that a wake-up in the same cycle is kept. The model clears it and finds no error or deadlock.

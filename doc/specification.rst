@@ -110,7 +110,7 @@ The other units are listed below.
 - **Spilled filter.** 768 bits, one per (space, owner). A bit is set when the bank spills a line of that owner, and cleared by a release of the owner or by a reset. While it is clear, no line of that owner in this bank exists at the next level.
 - **Fill and spill buffers.** ``LINE_BUFFERS`` entries of each, 512 bits, sliced per data macro. A fill entry holds the line's address and the way that it reserves. Outstanding misses per bank equal the fill entries.
 - **Miss check.** S2 compares every operation's line with each busy fill, spill and replay entry, from the S2 register and off the steer path. A match, a miss with no free entry, or a set with no usable victim sends the operation to the replay queue.
-- **Replay queue.** Four entries in acceptance order, with write data, since S0 to S2 can hold three more operations behind a miss before the registered readies fall. The write port stays closed until the queue drains. The read port stays closed too, except while the head waits for a spill entry and for nothing else (it is parked). It is then open as long as the queue has a free entry for every port operation inside the bank and for one more. While the queue holds an operation, a port operation that would take a spill entry replays, so a freed spill entry always goes to the head, and only a spill entry that becomes free wakes a parked head. A replayed read returns later with its own ``rd_req_tag`` and takes a pipeline slot, so it never meets a hit on the output port.
+- **Replay queue.** Four entries in acceptance order, with write data, since S0 to S2 can hold three more operations behind a miss before the registered readies fall. The write port stays closed until the queue drains. The read port stays closed too, except while the head waits for a spill entry and for nothing else (it is parked). The read port may then open, unless an install or a release closes it, as long as the queue has a free entry for every port operation inside the bank and for one more. While the queue holds an operation, a port operation that would take a spill entry replays, so a freed spill entry always goes to the head, and only a spill entry that becomes free wakes a parked head. An operation that enters the empty queue clears the wake-up flag unless a wake-up falls in the same cycle, so it can park at once. Only a head that was accepted while the queue was empty can park. A head that was accepted behind a parked head keeps both ports closed, so the queue drains after at most four parked heads. A replayed read returns later with its own ``rd_req_tag`` and takes a pipeline slot, so it never meets a hit on the output port.
 - **Victim selection.** Ways reserved by a fill in flight (valid or not), the way that the operation in S3 uses, and a way that may hold the line of a read waiting in the read port register are skipped. Of the others, an invalid way is taken first, then a way of a space that the top flags over its threshold, then the oldest. A line in a spill buffer needs no blocking, because any access to it matches the busy spill entry. When every way is blocked the miss replays.
 - **Message stream.** Spills and done messages wait in one queue in the order of their outcomes, and fill reads in a second queue. Each message is formed from the two heads in the request beat format and leaves through a one-entry output register, so every ``up_*`` output starts at a flip-flop. The oldest fill read rides on the next spill beat, or goes alone when no spill is queued. A fill read can therefore pass queued spill beats of other lines, which keeps its entry from waiting behind a backlog of dirty victims. It never passes a spill of its own line, because a miss on a line still in a spill buffer replays until that spill's second beat is in the output register. A done message waits for every message queued before it.
 - **Fill install.** The bank registers every fill beat as it arrives, one cycle after the beat leaves the register before its station. The install enters S1 in the cycle in which the last beat is in that input register, and takes the beat from there. It writes only the lanes that were invalid when the fill was taken, so the written lanes of an incomplete line are kept, and it returns the read that waits for the fill.
@@ -160,6 +160,8 @@ A line is installed only on its first use in the bank, and what that costs depen
      - dropped without traffic
      - dropped without traffic
 
+A read of a present and complete line is not a hit while an earlier request to the line waits in the replay queue. Such a read joins the queue behind that request, and the request can stay there, behind a head parked for a spill entry, after the line's own fill has been installed.
+
 The bit is cleared only by a release or a reset, which also remove every line of the owner, so apart from a request that races a release an incomplete line exists only while the bit is set. Note that a read that installs a zero line can still evict a dirty victim, and that spill is ordinary victim traffic.
 
 A release discards the owner's lines in the bank and at the next level. The walker invalidates them without spilling and clears the filter bit. The drop then makes the next level read zero in every lane of the owner until it is written again. Every bank keeps both operand ports closed from the command until ``dn_release_end``, so no request can refill an old line of the owner between the walk and the drop, and after ``STATUS.DONE`` every line of the owner reads zero.
@@ -167,7 +169,7 @@ A release discards the owner's lines in the bank and at the next level. The walk
 Ordering
 --------
 
-The outcomes at the operand ports are given in the interface document, section Outcome of requests to one line. Requests to one line take effect in acceptance order, and a read and a write to one line accepted in the same cycle have a free order. Reads may pass a write that waits for a spill entry, but only reads of other lines. Every port operation was accepted after every operation in the replay queue, and one whose line matches a queued operation joins the queue behind it, so operations of one line still pass S2 in acceptance order. The next level's part is in the sections Order of the pool's requests and Duties of the next level. In short:
+The outcomes at the operand ports are given in the interface document, section Outcome of requests to one line. Requests to one line take effect in acceptance order, and a read and a write to one line accepted in the same cycle have a free order. While the head of the replay queue waits for a spill entry alone, reads of other lines may pass every queued operation. Every port operation was accepted after every operation in the replay queue, and one whose line matches a queued operation joins the queue behind it, so operations of one line still pass S2 in acceptance order. The next level's part is in the sections Order of the pool's requests and Duties of the next level. In short:
 
 - A bank's order is the order in which its messages leave ``up_*``, and the stations and the arbiter keep it. Spills and done messages leave in the order of their outcomes, and a fill read may pass queued spills of other lines.
 - A fill read never overtakes an earlier spill of its own line. A miss on a line that is still in the spill buffer replays until the spill's second beat has been loaded into the output register, and when a spill and a fill read share a beat, the next level applies the spill write first.
@@ -304,14 +306,27 @@ At two entries the miss workload fails, and 3 request beats in its window carry 
 
 The copy workload fell short at three entries. Its spills need exactly the eighth of the request channel that each bank gets, so every fill read must ride on a spill beat, and the fill entries are not the limit (an entry stays free for 8 to 21 cycles between fills). The read misses reached the banks too slowly, because while a write miss waited in the replay queue for a spill entry both ports of its bank stayed closed, and the reads behind it waited too.
 
-The bank therefore keeps its read port open while the head of the replay queue waits for a spill entry alone (section Bank, Replay queue). We count one bank in the copy workload, with one write and one read every 16 cycles:
+The bank therefore keeps its read port open while the head of the replay queue waits for a spill entry alone (section Bank, Replay queue). We count one bank in the copy workload, with one write and one read every 16 cycles. The three spill entries stay busy and one is freed every 16 cycles. The write port opens only while the queue is empty, which lets up to three writes in (the one that parks and two that were inside the bank behind it), so the queue usually holds one to three writes.
 
-- The three spill entries stay busy, and one is freed every 16 cycles. The waiting write passes 3 to 4 cycles after that, and the next write then waits in its turn.
-- The read port is closed from the wake-up to the head's pass (about 4 cycles) and for each install (1 to 2 cycles), so it is open for about 10 of every 16 cycles, and a read is needed once in 16.
-- The queue holds the waiting write, at most two more writes that were inside the bank when it entered, and now and then a read that found no fill entry, so four entries are enough. With three writes queued the read port still takes a read every third cycle.
-- A fill entry is held from the miss until its install. That is the 32 to 33 cycles of the table for bank 0, plus at most 8 cycles of waiting for the bank's next spill beat, which fits the 48 cycles that three entries cover, as in the miss workload.
+.. list-table::
+   :header-rows: 1
 
-We therefore expect 500 fills and 500 spills per 1,000 cycles in the copy workload with ``LINE_BUFFERS`` at 3 and a replay queue of four, with no entry added. This is an estimate until the bench has measured it on RTL with the open read port. The figures in the table above are those of the RTL that closes both ports.
+   * - read port closed, per freed spill entry
+     - cycles
+   * - wake-up of the parked head to its pass and pop, plus one
+     - 2 to 4
+   * - pass of the next queued write, which starts without ``spill_wait`` and parks after it
+     - 2 to 5
+   * - or instead, a write that enters the empty queue and parks at once
+     - 1
+   * - the fill install of the read
+     - 1 to 2
+   * - total
+     - 4 to 11
+
+The read port is therefore open for 5 to 12 of every 16 cycles, and a read is needed once in 16, so the port is not the limit. The fill entries are. An entry is held from the miss in S2 until its install, which is the 32 to 33 cycles of the table above for bank 0 plus up to 8 cycles of waiting for the bank's next spill beat, 32 to 41 in all. An entry freed while the read port is closed stays idle until the next read reaches S2, which can take most of a closed stretch. A read that finds no fill entry joins the queue behind the parked write and cannot take an entry freed meanwhile, so that entry can stay idle until the write has left, up to about 16 cycles. With four operations queued the read port stays closed until the head leaves. The worst case of hold and idle time is therefore beyond the 48 cycles that three entries cover, while the mean, at about 4 cycles of waiting for a spill beat and a few idle cycles, is about 40.
+
+The count does not show 500 fills per 1,000 cycles. We expect it only where a bench run on RTL with the open read port measures it. If that run falls short, a fourth line buffer per bank (``LINE_BUFFERS`` 4 covers 64 cycles, at 1,157 flip-flops a bank) or a deeper replay queue, which keeps the read port open when reads wait for fill entries, would be the next step. Neither is part of this specification. The rule also changes the miss workload, because a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per 1,000 cycles must be measured again on that RTL. The figures in the table above are those of the RTL that closes both ports.
 
 On hits the workload run reaches 8,000 lines per 1,000 cycles with a longest read hit of 5 cycles (Verification, section Results).
 
@@ -708,9 +723,9 @@ Model checking
 The next-level protocol and the bank's pipeline were checked in two small Murphi models before the bank's miss path was written. ``make model`` runs both with Rumur, outside CI. The chapter Protocol models gives their sizes, their properties and what each leaves out.
 
 - The message model holds two banks with one way, one fill entry and one spill entry each, their spill and fill queues, the arbiter with its hold register, pairing, done count and drop, a next level with stalls, lane merges and fill beats in either order, and one release. It checks ownership of lines, the data of every read, the order at the next level, unexpected messages and that traffic always drains.
-- The pipeline model holds one bank cycle by cycle: one set of two ways with lane-valid bits and ages, both port registers with registered readies, S1 to S3 with forwarding and the install merge, one fill and one spill entry, the replay queue of four with its spill wait and a release step. Runs take up to five port operations from four start states. It checks one way per line, that a read returns the last write, that no posted write is lost, acceptance order, ages and deadlock.
+- The pipeline model holds one bank cycle by cycle: one set of two ways with lane-valid bits and ages, both port registers with registered readies, S1 to S3 with forwarding and the install merge, one fill and one spill entry, the replay queue of four with its spill wait and ``behind`` bits, and a release step. Runs take up to four port operations from four start states. It checks one way per line, that a read returns the last write, that no posted write is lost, acceptance order, ages, deadlock, and that a head accepted behind the queue keeps both ports closed.
 
-Both pass. The message model reached 1,585,574 states and the pipeline model, with the spill wait of the replay queue and a fourth start state, 29,184,251, each with no error and no deadlock. Eight variants with one fault each were also run, and every fault was found (Protocol models, section What was found).
+Both pass (run copy_rule). The message model reached 1,585,574 states and the pipeline model, with the spill wait and the ``behind`` bits of the replay queue and a fourth start state, 29,404,460, each with no error and no deadlock. Nine variants with one fault each were also run, and every fault was found (Protocol models, section What was found).
 
 Writing the models fixed these points, which this specification now states:
 
@@ -719,6 +734,7 @@ Writing the models fixed these points, which this specification now states:
 - Among several invalid ways that are not blocked, the oldest is taken, so the choice is unique.
 - The replay queue of four is exactly enough because S1 has no register of its own. A retiming register between the port registers and S2 would need a fifth entry.
 - A fill install and a spill leaving both set the replay queue's wake-up flag in the cycle in which they happen, whatever the outcome of a pass in that cycle. Without it the bank deadlocks.
+- Only a head of the replay queue that was accepted while the queue was empty may park, and an operation that enters the empty queue may clear the wake-up flag as long as a wake-up in the same cycle is kept.
 - While the arbiter holds a bank's fill read, that bank's later messages wait. The held read pairs only with another bank's spill beat that carries no fill read.
 - The drop waits until every bank's done has been taken and the hold register is empty.
 - A miss on a line whose spill is still in the bank replays until the spill's second beat has left. This is needed because fill reads pass queued spills.

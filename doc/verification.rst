@@ -55,13 +55,15 @@ The bench gives every outstanding read of a bank its own tag, so each response i
 Read hit latency
 ~~~~~~~~~~~~~~~~
 
-Every run fails on a read hit that takes more than 6 cycles, the specification's limit. It also fails on a read hit that returns after fewer than 4 or more than 5 cycles, because the interface gives ``c+4``, or ``c+5`` behind a write. A read counts as a hit only when ``Residency`` knows that its line is in its bank and waits for no fill. The tracking is conservative and needs no knowledge of the victim choice.
+Every run fails on a read hit that takes more than 6 cycles, the specification's limit. It also fails on a read hit that returns after fewer than 4 or more than 5 cycles, because the interface gives ``c+4``, or ``c+5`` behind a write. A read counts as a hit only when ``Residency`` knows that its line is in its bank, waits for no fill and has no earlier request waiting in the bank. The tracking is conservative and needs no knowledge of the victim choice.
 
 - A set of a bank that has seen more than four distinct lines since the last ``clk`` reset is never trusted again, because a victim may have been chosen in it.
 - When a set first passes four lines, every owner with a line in it is taken to have spilled in that bank.
 - A line of such an owner counts only after a full-mask write or after a read of it has returned, because a partly written line may refill.
 - A line counts from 16 cycles after its first request, and never while its owner is releasing.
 - A release removes the owner's lines, and a line written during the release counts again only after a read.
+- A line does not count while a read of it that was not counted as a hit has not returned. Such a read may wait in the replay queue after the line's fill has been installed.
+- A write to a line that did not count at the write's acceptance may wait in the replay queue. The line does not count again until a read of it accepted after the write has returned, or until the bank's write port has been seen ready four cycles or more after the write. The write port opens only with the replay queue empty, and by then the write has left S2.
 
 In the hit workload every read is a hit by construction, and the run also fails if any of its reads was not counted as one.
 
@@ -281,6 +283,8 @@ In the copy window the request channel was never idle and every beat carried spi
 
 On the same RTL, in a sign-off run of the bench at the top level (run copy_spec, seed 1), the other nine runs pass and ``copy`` now fails with ``throughput: 470 fills per kcycle in the copy window, below 500`` (530 of its 1,000 spill beats carried no fill read). ``spill_wait`` fails in every bank with ``took 0 of 8 reads in 40 cycles behind a write that waits for a spill entry``, because that RTL closes both ports while the replay queue holds an operation. In that run every bank did leave writes waiting at the port, no read returned wrong data, and no read hit took more than 5 cycles. Both failures are expected until the RTL keeps the read port open. The eleven runs took 3.8 s together.
 
+With the residency rules for requests that may wait in the replay queue, the same bench on the same RTL (run copy_rule, seed 1) gives the same result: 13 of its 15 items pass, ``copy`` fails at 470 fills per kcycle and ``spill_wait`` with 0 of 8 reads taken in bank 0, and the hit workload still counts every read as a hit (8,000 lines per kcycle, longest read hit 5 cycles). The new rules count 18 fewer reads as hits in ``hazards`` (532 of 1,137 against 550 in run copy_spec) and one fewer in each of ``clk_reset``, ``hclk_reset`` and ``random``. On that RTL no request can wait behind a parked head, so those reads were hits there and are now checked for data alone. No run has met the case that the rules are for.
+
 The station shares are not an eighth each. The top chapter (section Outbound messages) expects a quarter of each chain for every bank under full load, but with every bank's message queue full the end banks of both chains sent 43 or 44 spill beats in 400 cycles and the inner banks 56 to 58. The likely cause is the credits. A bank sends only while it holds one of its two credits, and the credits of the end banks take longer to come back, so their stations seldom see both inputs valid and the counter decides few grants. The run therefore checks only that no bank falls below half an eighth (25 beats).
 
 Against the RTL of the landing before the fix, whose ports opened again after the walk, the release run fails with every seed and the random run with seeds 7 and 8. In the release race 14 requests were taken while the drop waited, the first in cycle 1410 against the drop in cycle 1559. Bank 2 took the read of its old line (0xc2 of owner 60) after its walk, refilled it from the next level before the drop, and returned the old data in all 16 lanes after ``DONE``.
@@ -470,7 +474,7 @@ Limits of the bench
 - The directed cases see the bank's internal events (parking, ``up_done``, the wake-up) only through the ports, the ordering at the next level and the RTL's assertions.
 - That each outbound message reaches ``nl_req`` exactly once is checked through its effects (spill beat pairs, fill ids, data and unanswered reads), not message by message.
 - The copy's source lines were never written, so its fills return zeros. The 500 lines per kcycle of the miss run is judged as a sign-off goal, and that of the copy run by the bench as well.
-- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it has only been seen to fail on the current RTL. It has not yet passed on any RTL. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench.
+- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it has only been seen to fail on the current RTL. It has not yet passed on any RTL. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench. Nor is a read of a line whose fill has been installed while a later read of it waits behind a parked head, which must not be counted as a hit, nor a stream of read misses with dirty victims behind a parked head, after which the write port must open again.
 - ``OCCUPANCY`` is compared where no set has overflowed, after evictions in one set of every bank and after releases. The victim preference of flagged spaces is observed in one set of one bank.
 - The station shares are checked only against starvation (half an eighth), because the RTL does not share the request channel equally (see `Results`_).
 - Which beat carries a fill read is checked in one directed case of ``hazards`` (a new fill read must leave with beat 0 of a waiting spill), and nowhere else.

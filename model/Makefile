@@ -37,7 +37,7 @@ $(BUILD)/%.pass: $(BUILD)/%
 
 # Every variant breaks one rule of the design, and its verifier must report an error.
 MESSAGE_FAULTS = drop_after_first_done fill_passes_own_spill ports_open_at_walk
-PIPELINE_FAULTS = no_forwarding no_far_bypass ports_open_at_walk short_settle queue_passed_while_spill_wait
+PIPELINE_FAULTS = no_forwarding no_far_bypass ports_open_at_walk short_settle queue_passed_while_spill_wait late_head_parks
 
 messages_drop_after_first_done = s/return forall b: bank_t do done_taken\[b\] end;/return exists b: bank_t do done_taken[b] end;/
 messages_fill_passes_own_spill = s/ & !in_spill_buffer(b, x);/;/
@@ -47,6 +47,7 @@ pipeline_no_far_bypass = s/s2_far := s3.tag_write;/s2_far := false;/
 pipeline_ports_open_at_walk = s/close := command | releasing |/close := command | walk_pending | walking |/
 pipeline_short_settle = s/SETTLE: 3;/SETTLE: 2;/
 pipeline_queue_passed_while_spill_wait = s/return exists k: slot_t do k < queue_count & queue\[k\].line = o.line end;/return !spill_wait \& exists k: slot_t do k < queue_count \& queue[k].line = o.line end;/
+pipeline_late_head_parks = s/ \& !queue\[0\].behind;/;/
 
 faults: tools $(MESSAGE_FAULTS:%=$(BUILD)/messages_%.found) $(PIPELINE_FAULTS:%=$(BUILD)/pipeline_%.found)
 

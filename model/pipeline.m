@@ -38,6 +38,7 @@ type
     value: bit_t;
     checked: boolean;             -- the one read whose data is compared
     replay: boolean;              -- pass of the replay head
+    behind: boolean;              -- accepted while the replay queue held an operation
     entry: entry_t;               -- install
   end;
 
@@ -300,6 +301,10 @@ begin
   if o.replay then
     head_in_pipe := false;
   else
+    -- Wake-ups before this S2 cycle are seen by its own outcome
+    if queue_count = 0 then
+      wake := false;
+    end;
     enqueue(o);
     enqueued := true;
   end;
@@ -606,6 +611,7 @@ var
   close: boolean;
   close_read: boolean;
   wake_before: boolean;
+  queue_held: boolean;
   inside: 0..3;
   walk_start: boolean;
   old_macro: set_t;
@@ -615,8 +621,9 @@ begin
   -- Conditions of this cycle, before any register changes
   walk_start := walk_pending & !walking & settle = 0 & !owner_busy();
   close := command | releasing | install_ready() != ENTRIES;
-  parked := queue_count > 0 & spill_wait & !head_in_pipe;
+  parked := queue_count > 0 & spill_wait & !head_in_pipe & !queue[0].behind;
   wake_before := wake;
+  queue_held := queue_count > 0;
 
   -- S4 response
   if s3.respond then
@@ -737,6 +744,7 @@ begin
   if rd.kind != IDLE then
     ops_left := ops_left - 1;
     s0_read := rd;
+    s0_read.behind := queue_held;
     if rd.checked then
       checked_in_flight := true;
     end;
@@ -744,6 +752,7 @@ begin
   if wr.kind != IDLE then
     ops_left := ops_left - 1;
     s0_write := wr;
+    s0_write.behind := queue_held;
     if wr.value = 1 then
       tracked_used := true;
     end;
@@ -789,6 +798,7 @@ begin
   o.line := x;
   o.checked := checked;
   o.replay := false;
+  o.behind := false;
   return o;
 end;
 
@@ -803,6 +813,7 @@ begin
   o.value := value;
   o.checked := false;
   o.replay := false;
+  o.behind := false;
   return o;
 end;
 
@@ -1133,6 +1144,11 @@ invariant "one way per line"
 invariant "ages are a permutation"
   ages_distinct();
 
+-- Only operations accepted with the queue empty can open the read port, so the queue drains
+-- once they have left.
+invariant "a head accepted behind the queue keeps both ports closed"
+  queue_count > 0 & queue[0].behind -> !read_ready & !write_ready;
+
 -- With nothing in flight every lane holds its last write in the bank or at the next level.
 invariant "no lost posted write"
   drained()
@@ -1166,3 +1182,6 @@ cover "an operation of the waiting write's line queued behind it"
 
 cover "a checked read leaves while a write waits for a spill entry"
   queue_count > 0 & spill_wait & queue[0].kind = WRITE & s3.respond & s3.kind = READ;
+
+cover "a read accepted behind a waiting head waits for a spill entry at the head"
+  queue_count > 0 & queue[0].behind & spill_wait & !head_in_pipe;

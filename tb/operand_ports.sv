@@ -149,6 +149,7 @@ package operand_ports_pkg;
 
     // Readies come from registers, so the value seen at the falling edge holds until the rising edge.
     function void drive(int bank, logic read_ready, logic write_ready);
+      if (write_ready === 1'b1) residency.write_port_ready(bank, now);
       if (read_taken[bank]) read_loaded[bank] = 0;
       if (write_taken[bank]) write_loaded[bank] = 0;
 
@@ -189,6 +190,7 @@ package operand_ports_pkg;
           expected = model.expect_read(address, cycle, same, write_now[bank].mask, write_now[bank].data);
           expected.hit = residency.resident(bank, address, cycle) && !model.is_releasing(address);
           if (!expected.hit) unresident_reads++;
+          residency.read_accepted(address, expected.hit);
           pending[bank][read_tag[bank]] = expected;
           if (tracing && address == trace_address)
             $display("trace: cycle %0d bank %0d read tag %0d%s", cycle, bank, read_tag[bank], expected.hit ? " (hit)" : "");
@@ -205,6 +207,9 @@ package operand_ports_pkg;
           if (tracing && write_now[bank].address == trace_address)
             $display("trace: cycle %0d bank %0d write mask %04h data %h", cycle, bank, write_now[bank].mask, write_now[bank].data);
           model.write(write_now[bank].address, write_now[bank].mask, write_now[bank].data);
+          residency.write_accepted(write_now[bank].address, cycle,
+                                   residency.resident(bank, write_now[bank].address, cycle) &&
+                                   !model.is_releasing(write_now[bank].address));
           residency.touch(bank, write_now[bank].address, cycle, write_now[bank].mask == 16'hffff);
           last_write_address[bank] = write_now[bank].address;
           last_write_cycle[bank] = cycle;
@@ -259,7 +264,7 @@ package operand_ports_pkg;
         miss_reads++;
         if (latency > longest_miss_of[bank]) longest_miss_of[bank] = latency;
       end
-      residency.read_returned(expected.address);
+      residency.read_returned(expected.address, expected.accept_cycle, expected.hit);
       response_cycle_of[expected.address] = cycle;
       if (record_returns) returned[bank].push_back(expected.address);
     endfunction

@@ -231,6 +231,9 @@ package pool_ref_pkg;
     bit         complete[line_addr_t];
     longint     first_cycle[line_addr_t];
     int         bank_of[line_addr_t];
+    int         reads_waiting[line_addr_t];   // reads not counted as hits and not returned
+    longint     write_waiting[line_addr_t];   // acceptance of a write that may still be queued
+    longint     write_open[8];                // last cycle with the write port seen ready
 
     int banks = 8;
     int sets = 32;
@@ -243,10 +246,13 @@ package pool_ref_pkg;
           overflowed[bank][set] = 0;
         end
         may_have_spilled[bank].delete();
+        write_open[bank] = -1;
       end
       complete.delete();
       first_cycle.delete();
       bank_of.delete();
+      reads_waiting.delete();
+      write_waiting.delete();
     endfunction
 
     static function int set_of(line_addr_t address);
@@ -269,8 +275,32 @@ package pool_ref_pkg;
       if (full_write) complete[address] = 1;
     endfunction
 
-    function void read_returned(line_addr_t address);
+    // A request that may wait in the replay queue keeps later reads of its line from counting as hits,
+    // because the queue can hold it behind a head that waits for a spill entry with the read port open.
+    // A write to a line that did not count may have been queued. It is known to have taken effect once
+    // a later read of the line has returned, or once the write port has been seen ready four cycles or
+    // more after it, since that port opens only with the queue empty and the write has left S2 by then.
+    function void read_accepted(line_addr_t address, bit hit);
+      if (hit) return;
+      if (!reads_waiting.exists(address)) reads_waiting[address] = 0;
+      reads_waiting[address]++;
+    endfunction
+
+    function void write_accepted(line_addr_t address, longint cycle, bit counted);
+      if (!counted) write_waiting[address] = cycle;
+    endfunction
+
+    function void write_port_ready(int bank, longint cycle);
+      write_open[bank] = cycle;
+    endfunction
+
+    function void read_returned(line_addr_t address, longint accept_cycle, bit hit);
       if (first_cycle.exists(address)) complete[address] = 1;
+      if (!hit && reads_waiting.exists(address)) begin
+        reads_waiting[address]--;
+        if (reads_waiting[address] == 0) reads_waiting.delete(address);
+      end
+      if (write_waiting.exists(address) && accept_cycle > write_waiting[address]) write_waiting.delete(address);
     endfunction
 
     function bit resident(int bank, line_addr_t address, longint cycle);
@@ -278,6 +308,8 @@ package pool_ref_pkg;
       if (bank_of[address] != bank) return 0;
       if (overflowed[bank][set_of(address)]) return 0;
       if (!complete[address]) return 0;
+      if (reads_waiting.exists(address)) return 0;
+      if (write_waiting.exists(address) && write_open[bank] < write_waiting[address] + 4) return 0;
       return cycle >= first_cycle[address] + 16;
     endfunction
 
