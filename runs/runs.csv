@@ -93,3 +93,7 @@ top_grt_k,pool,grt,-187.8,-190.9,-88.3,0,,6914.9
 top_route_k,pool,route,-76.0,-1696.6,-115.7,,3,6914.9
 top_eco_k,pool,eco,-202.4,-3156.2,-107.4,,0,7093.5
 top_signoff_k,pool,signoff,-222.9,,-90.5,,5,7093.5
+bank_place_s,pool_bank,place,-32.2,-1068.0,-7.4,,,7385.9
+bank_cts_s,pool_bank,cts,-1.2,-1.2,6.1,,,8249.8
+bank_grt_s,pool_bank,grt,-29.4,-6431.1,-1.4,0,,8254.5
+bank_route_s,pool_bank,route,-64.1,-39912.4,-1.8,,2,8254.5
