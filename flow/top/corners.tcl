@@ -139,6 +139,12 @@ proc insert_delay {loads master} {
   set block [ord::get_db_block]
   set net [[lindex $loads 0] getNet]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
+  # A bank's buffer goes under its clock pin, not at the bank's corner
+  if {[[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    set box [[lindex $loads 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+  }
   set name clock_delay_[incr ::delay_count]
   while {[$block findInst $name] ne "NULL"} {
     set name clock_delay_[incr ::delay_count]
@@ -178,68 +184,6 @@ proc delay_mix {slow fast} {
     }
   }
   return [list $best $best_error]
-}
-
-proc match_branches {label loads_a loads_b} {
-  lassign [branch_skew] slow fast
-  set start [list $slow $fast]
-  set count 0
-  for {set round 0} {$round < 4} {incr round} {
-    set sign [expr {$slow > 0 ? 1 : -1}]
-    set counts [lindex [delay_mix [expr {abs($slow)}] [expr {$sign * $fast}]] 0]
-    if {[tcl::mathop::+ {*}$counts] == 0} break
-    set planned_slow 0.0
-    set planned_fast 0.0
-    foreach master $::delay_buffers number $counts {
-      lassign [dict get $::delay_estimates $master] delay_slow delay_fast
-      set planned_slow [expr {$planned_slow + $number * $delay_slow}]
-      set planned_fast [expr {$planned_fast + $number * $delay_fast}]
-      for {set index 0} {$index < $number} {incr index} {
-        insert_delay [expr {$sign > 0 ? $loads_b : $loads_a}] $master
-        incr count
-      }
-    }
-    lassign [branch_skew] new_slow new_fast
-    set scale_slow [expr {abs($new_slow - $slow) / $planned_slow}]
-    set scale_fast [expr {abs($new_fast - $fast) / $planned_fast}]
-    dict for {master delays} $::delay_estimates {
-      lassign $delays delay_slow delay_fast
-      dict set ::delay_estimates $master [list [expr {$delay_slow * $scale_slow}] [expr {$delay_fast * $scale_fast}]]
-    }
-    set slow $new_slow
-    set fast $new_fast
-  }
-  puts [format "cts: %s %.1f ps apart at SS and %.1f at FF, %.1f and %.1f after %d delay buffers" \
-    $label {*}$start $slow $fast $count]
-  if {max(abs($slow), abs($fast)) > 15.0} {
-    error "cts: $label still [format {%.1f and %.1f} $slow $fast] ps apart, more than a delay buffer"
-  }
-}
-
-# The banks' registers less the top's, at SS and at FF
-proc branch_skew {} {
-  estimate_parasitics -placement
-  set banks [bank_clock_pins]
-  set registers [register_clock_pins clk]
-  return [list \
-    [expr {[mean_arrival $banks max] + [bank_latency slow] - [mean_arrival $registers max]}] \
-    [expr {[mean_arrival $banks min] + [bank_latency fast] - [mean_arrival $registers min]}]]
-}
-
-# The loads of clk at the root of each branch: the first cell ahead of the trunk, and the rest
-proc branch_loads {} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst bank_clock_1] findITerm A]
-  while {[[$iterm getNet] getName] ne "clk"} {
-    set iterm [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-  }
-  set registers {}
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal] && $load ne $iterm} {
-      lappend registers $load
-    }
-  }
-  return [list [list $iterm] $registers]
 }
 
 # CLOCK GATES
@@ -300,16 +244,87 @@ proc repair_hold {{with_straight 0}} {
   if {![llength $delay_cells]} {
     error "repair_hold: no library cell matches flow/cells/hold_delay.txt"
   }
+  set enable_nets [gate_enable_nets]
+  set_dont_touch $enable_nets
   unset_dont_use $delay_cells
   set_opt_config -disable_buffer_pruning true
   repair_timing -hold -skip_gate_cloning -max_buffer_percent 40
   set_opt_config -disable_buffer_pruning false
   set_dont_use $delay_cells
+  unset_dont_touch $enable_nets
+  mend_scan_hold
   if {!$with_straight} {
     unset_path_exceptions -hold -from $straight
   }
   unset_path_exceptions -hold -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# Scan inputs on a net of an enable's fan-in get their delay cell on their own branch,
+# which leaves the enable's path as it is. The repair, kept off those nets, had left
+# -64.0 ps at such a pin (top_cts_t, first try).
+set scan_hold_count 0
+proc mend_scan_hold {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {[string match */SI $name]} {
+        lappend pins $name
+      }
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins $name]
+      incr ::scan_hold_count
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name scan_hold_$::scan_hold_count -net_name scan_hold_${::scan_hold_count}_output
+    }
+    puts "hold: [llength $pins] scan inputs given a delay cell of their own"
+  }
+}
+
+# The shift mode's hold. The scan-in pins of the stations' flops missed hold in that mode
+# alone (top_signoff_h). The straight inputs stay with the banks. The functional
+# constraints are read again afterwards, and override every shift setting but the bound on
+# rst_n into the reset synchronizer, which only the reports see.
+proc repair_shift_hold {} {
+  read_sdc constraints/pool.shift.sdc
+  set_propagated_clock [all_clocks]
+  set straight [bank_only_inputs]
+  set_false_path -hold -from $straight
+  set delay_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+  set enable_nets [gate_enable_nets]
+  set_dont_touch $enable_nets
+  unset_dont_use $delay_cells
+  set_opt_config -disable_buffer_pruning true
+  repair_timing -hold -skip_gate_cloning -max_buffer_percent 10
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $delay_cells
+  unset_dont_touch $enable_nets
+  puts [format "hold: shift mode WNS %.1f ps after repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  unset_path_exceptions -hold -from $straight
+  read_sdc constraints/pool.func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# CLOCK GATE ENABLES
+# Nets in the fan-in of a clock gate's enable are kept from hold repair. Its delay cells
+# had gone on the stem of nl_req_ready, which feeds the arbiter's request registers and,
+# through two gates, its output gate's enable, and took the gate's setup from +0.25 to
+# -169.5 ps (top_route_k); an own driver for the enable alone left the stem exposed and
+# the gate at -128.5 ps (top_cts_s). The repair does not weigh a gate's setup check, and
+# the registers on those nets are mended on their own input nets instead.
+proc gate_enable_nets {} {
+  set nets {}
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_fanin -to [get_pins -of_objects $gate -filter "name == ENA"] -flat] {
+      # Ports and unconnected pins name no net
+      if {[catch {get_full_name [get_nets -of_objects $pin]} name] || $name eq ""} continue
+      dict set nets $name [get_nets $name]
+    }
+  }
+  return [dict values $nets]
 }
 
 # Slack and area figures of a stage, one line each, for the run table

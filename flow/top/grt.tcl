@@ -19,9 +19,9 @@ report_stage "grt before repair"
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7_grt_hold_before_repair.rpt
 
 # REPAIR
-# Hold is not repaired here. On global-route parasitics the repair of 2,700 endpoints had
-# not ended after an hour, and on placement estimates it finds almost nothing, since the
-# tree stage has repaired those. What is left shows in the report at the end.
+# Hold is repaired here in both modes, on the global-route wires. With the stock tree the
+# repair of 2,700 endpoints had not ended after an hour (top_route_e); the spine's matched
+# groups leave far fewer.
 # The test inputs are freed for repair_design, as in placement: the tree stage clones
 # clock gates, and the clones' test enables were left on an unbuffered net (892 ps of
 # slew at SS at clone_1_g_bank[6].u_station.u_fill_gate.u_icg/SE, top_route_e).
@@ -29,6 +29,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_gate_cloning
+repair_hold
+repair_shift_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_repair_congestion.rpt
