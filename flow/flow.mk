@@ -73,13 +73,6 @@ bank-final: $(BANK)/final.odb
 bank-gds: $(BANK)/final.gds
 bank: bank-gds bank-views
 
-# EARLY ABSTRACT
-$(BANK)/abstract/pool_bank.lef: $(BANK)/5_place.odb flow/bank/abstract.tcl
-	$(OPENROAD) -log $(BANK)/abstract.log flow/bank/abstract.tcl
-
-.PHONY: bank-abstract
-bank-abstract: $(BANK)/abstract/pool_bank.lef
-
 # VIEWS
 # Each corner's timing model is written in an openroad session of its own. The abstract
 # LEF comes with the slow one.
@@ -90,14 +83,6 @@ $(BANK)/views/pool_bank_%.lib: $(BANK)/final.odb flow/bank/views.tcl constraints
 	  $(OPENROAD) -log $(BANK)/views/pool_bank_$*.log flow/bank/views.tcl
 
 $(BANK)/views/pool_bank.lef: $(BANK)/views/pool_bank_ss.lib
-
-$(BANK)/early_views/pool_bank_%.lib: $(BANK)/7_grt.odb flow/bank/views.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
-	mkdir -p $(BANK)/early_views
-	VIEW_STAGE=7_grt VIEW_CORNER=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_CORNERS))) \
-	  $(OPENROAD) -log $(BANK)/early_views/pool_bank_$*.log flow/bank/views.tcl
-
-.PHONY: bank-early-views
-bank-early-views: $(BANK)/early_views/pool_bank_ss.lib $(BANK)/early_views/pool_bank_tt.lib $(BANK)/early_views/pool_bank_ff.lib
 
 .PHONY: bank-views bank-signoff
 bank-views: $(BANK)/views/pool_bank.lef $(BANK)/views/pool_bank_ss.lib $(BANK)/views/pool_bank_tt.lib $(BANK)/views/pool_bank_ff.lib

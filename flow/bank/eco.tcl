@@ -1,5 +1,10 @@
+# The router's result depends on its thread count, so the stage keeps the count that make
+# starts it with (BANK_THREADS) in place of the one that setup.tcl sets.
+set threads [thread_count]
 source flow/bank/setup.tcl
 source flow/clock_leaves.tcl
+set_thread_count $threads
+
 # The stage runs in rounds: the first on the route (ECO_IN 8_route, ECO_OUT 9_eco), the
 # next on the result of the one before.
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "8_route"}]
@@ -113,8 +118,15 @@ split_clock_leaves 60 BUFx12_ASAP7_75t_L
 # router left its markers, gains no cells. Then hold at the fast corner, since the faster
 # cells of the setup repair take hold margin (-17.3 ps became -20.7 ps when hold came
 # first, bank_eco).
-repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10
-repair_hold -skip_gate_cloning
+# The setup margin covers the wires that the changed nets get in the route, which the
+# repair does not see.
+set setup_margin 5
+repair_timing -setup -sequence "vt_swap,sizeup,swap" -skip_gate_cloning -skip_last_gasp -max_passes 10 \
+  -setup_margin $setup_margin
+# The hold margin is there because sign-off read -0.05 ps at FF on a register-file
+# write-data pin that this repair had seen met (bank_signoff_p2).
+set hold_margin 3
+repair_hold -skip_gate_cloning -hold_margin $hold_margin
 report_stage "eco after repair"
 
 # LEGALIZE
@@ -166,8 +178,12 @@ foreach inst [$block getInsts] {
 # ROUTE AGAIN
 # Every signal net then loses its wires, and keeps its guides, so that the detailed router
 # routes the whole bank again along them. With only the changed nets unwired, the router
-# found guides that reach none of their pins on about 9,600 nets, most of them untouched,
-# and stopped on a broken net in two runs (bank_eco_m).
+# found 9,573 nets, most of them untouched, whose wires missed a pin, and stopped in two
+# runs (bank_eco_m). The likely cause is the extraction above, which rewrites the wire of
+# every net. With the router's own wires put back after extraction, the route of the
+# changed nets stopped three times on scan-enable pins without an access point (DRT-1231)
+# and, run again in the same session after each stop, ended with 5,040 markers
+# (bank_eco_r).
 set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -195,7 +211,6 @@ global_connect
 # ROUTE
 # The detailed router routes every net along its guides, the changed ones along their new
 # guides, and then works on the markers.
-set_thread_count 10
 # With few markers left, each of the router's late iterations takes seconds, so the ECO
 # allows 20; with 7, the second round left 5 spacing markers between scan-enable leaf
 # nets and VSS on M3 (bank_eco_o2, first try). The router stops early once it is clean.
