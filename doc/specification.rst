@@ -328,6 +328,24 @@ The read port is therefore open for 5 to 12 of every 16 cycles, and a read is ne
 
 The count does not show 500 fills per 1,000 cycles. We expect it only where a bench run on RTL with the open read port measures it. If that run falls short, a fourth line buffer per bank (``LINE_BUFFERS`` 4 covers 64 cycles, at 1,157 flip-flops a bank) or a deeper replay queue, which keeps the read port open when reads wait for fill entries, would be the next step. Neither is part of this specification. The rule also changes the miss workload, because a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per 1,000 cycles must be measured again on that RTL. The figures in the table above are those of the RTL that closes both ports.
 
+The bench measured both workloads on a trial of the RTL with the open read port (run rtl_rule, with the testbench at the pool level and at the bank level, which gave the same figures; the trial's RTL is kept as runs/rtl_rule.patch and is not in rtl/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINE_BUFFERS``
+     - misses, fills / spills per kcycle
+     - copy, fills / spills per kcycle
+   * - 3
+     - 495 / 500
+     - 463 / 500
+
+Neither workload reaches 500 fills per 1,000 cycles, and the copy run fails. We traced the outcomes and the fill entries of every bank in the copy window of the same bench run. The request channel carries a spill beat in every cycle of the window, so the copy can go no faster than its spills. Of the window's 496 spills, 126 are of lines that the warm-up wrote before the copy began. In the window 459 reads and 459 writes of the copy completed in S2, so each copied line needed 1.08 spills. The reads do not keep to clean victims either: 225 of the 459 reads evicted a dirty line, and 188 writes a clean one. A trace of the same bench on the RTL that closes both ports shows the same mix (245 of 464 reads with a dirty victim). The fill entries are held 36 to 53 cycles per fill, against the 32 to 41 counted above, and all three entries of a bank are busy in 52 to 76% of the cycles. The four banks farthest from the centre (0, 1, 6 and 7) take 47 to 50 fills in the window and the others 65 to 67, against the 62.5 per bank that 500 needs.
+
+The miss workload falls from 502 to 495. We traced it as well, on both RTLs. Its fill entries are all busy in 85% of the bank cycles of the window with either RTL, and an entry is held about 45 cycles per fill. The fills taken in S2 in the window differ little (496 on the new RTL, 498 on the old).
+
+The trial is not adopted, because it takes the miss workload below the specification's 500 and does not bring the copy to it. The copy's limit is the spill traffic of its own read victims and of the warm-up lines, not the closed ports, so the rule's premise in this section does not hold for this workload. The RTL keeps closing both ports, the spill_wait run fails on it, and both stand in the pending list.
+
 On hits the workload run reaches 8,000 lines per 1,000 cycles with a longest read hit of 5 cycles (Verification, section Results).
 
 Timing
