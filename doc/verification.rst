@@ -147,7 +147,7 @@ The ``misses`` and ``copy`` runs print their throughput as figures. The sign-off
 - ``bench_fill_lines_per_kcycle`` and ``bench_spill_lines_per_kcycle`` (``misses``)
 - ``bench_copy_fill_lines_per_kcycle`` and ``bench_copy_spill_lines_per_kcycle`` (``copy``)
 
-The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, because the specification now gives a rule for the bank (the open read port behind a write that waits for a spill entry) from which 500 is expected. Until the RTL has that rule, ``copy`` and ``spill_wait`` fail, and the mutant check, which needs every run to pass with no mutant on, cannot run. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
+The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, because the specification now gives a rule for the bank (the open read port behind a write that waits for a spill entry) from which 500 is expected. The RTL does not have that rule, so ``copy`` and ``spill_wait`` fail, and the mutant and coverage checks, which need every run to pass with no mutant on, cannot run. A trial of the rule's RTL (run rtl_rule, not adopted) passed ``spill_wait`` and reached 463 fills per kcycle in ``copy`` and 495 in ``misses``. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
 
 Cases from the protocol models
 ------------------------------
@@ -474,7 +474,7 @@ Limits of the bench
 - The directed cases see the bank's internal events (parking, ``up_done``, the wake-up) only through the ports, the ordering at the next level and the RTL's assertions.
 - That each outbound message reaches ``nl_req`` exactly once is checked through its effects (spill beat pairs, fill ids, data and unanswered reads), not message by message.
 - The copy's source lines were never written, so its fills return zeros. The 500 lines per kcycle of the miss run is judged as a sign-off goal, and that of the copy run by the bench as well.
-- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it has only been seen to fail on the current RTL. It has not yet passed on any RTL. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench. Nor is a read of a line whose fill has been installed while a later read of it waits behind a parked head, which must not be counted as a hit, nor a stream of read misses with dirty victims behind a parked head, after which the write port must open again.
+- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it fails on the current RTL. It passed only on the trial RTL of run rtl_rule, which was not adopted. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench. Nor is a read of a line whose fill has been installed while a later read of it waits behind a parked head, which must not be counted as a hit, nor a stream of read misses with dirty victims behind a parked head, after which the write port must open again.
 - ``OCCUPANCY`` is compared where no set has overflowed, after evictions in one set of every bank and after releases. The victim preference of flagged spaces is observed in one set of one bank.
 - The station shares are checked only against starvation (half an eighth), because the RTL does not share the request channel equally (see `Results`_).
 - Which beat carries a fill read is checked in one directed case of ``hazards`` (a new fill read must leave with beat 0 of a waiting spill), and nowhere else.
