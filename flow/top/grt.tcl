@@ -19,21 +19,27 @@ report_stage "grt before repair"
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7_grt_hold_before_repair.rpt
 
 # REPAIR
-# Hold is repaired here in both modes, on the global-route wires. With the stock tree the
-# repair of 2,700 endpoints had not ended after an hour (top_route_e); the spine's matched
-# groups leave far fewer.
+# Hold is repaired here in both modes, after setup and on placement estimates of the
+# wires. On the global-route estimates every delay cell routed its nets again, and the
+# repair had worked no endpoint of 5,132 after ten minutes (top_grt_t, second try); the
+# routed ECO repairs hold on the extracted wires.
 # The test inputs are freed for repair_design, as in placement: the tree stage clones
 # clock gates, and the clones' test enables were left on an unbuffered net (892 ps of
 # slew at SS at clone_1_g_bank[6].u_station.u_fill_gate.u_icg/SE, top_route_e).
-unset_case_analysis [get_ports {scan_en test_mode}]
+# scan_en stays held here: its tree of 10,000 loads, built at placement, sent repair_design
+# into an incremental global route for every repeater, and the stage had not left the
+# repair after 40 minutes (top_grt_t, first try).
+unset_case_analysis [get_ports test_mode]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_gate_cloning
+estimate_parasitics -placement
 repair_hold
 repair_shift_hold
-global_route -start_incremental
+# The repaired top is routed again in full. The incremental route crashed in the
+# placer's update of the new delay cells (top_grt_t, third try).
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_repair_congestion.rpt
+global_route -congestion_report_file $reports/7_grt_repair_congestion.rpt -allow_congestion
 global_connect
 check_gate_enables
 estimate_parasitics -global_routing
