@@ -37,7 +37,7 @@ include flow/handoff.mk
 # 4, 8 and 3 threads.
 ci:
 	$(MAKE) platform
-	$(MAKE) -j3 ci-function ci-flow top-early-synth
+	$(MAKE) -j3 ci-function ci-flow top-early-synth TOP_THREADS=3
 
 ci-function:
 	$(MAKE) bench THREADS=4

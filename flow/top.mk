@@ -1,7 +1,7 @@
 # TOP LEVEL
 
 TOP_BUILD ?= build/top
-TOP_THREADS ?= 3
+TOP_THREADS ?= 10
 BANK_VIEWS ?= build/bank/views
 BANK_LEF ?= $(BANK_VIEWS)/pool_bank.lef
 BANK_LIB ?= $(BANK_VIEWS)/pool_bank_ss.lib
@@ -71,7 +71,9 @@ endef
 TOP_SYNTH_FILES ?= $(wildcard rtl/*.sv)
 TOP_SYNTH_RESULTS := $(CURDIR)/build/synth_pool/results/asap7/pool/top
 
-$(TOP_BUILD)/1_synth.v: SYNTH_THREADS = $(TOP_THREADS)
+# Synthesis keeps three threads whatever the later stages take, so that its netlist does
+# not depend on the thread count.
+$(TOP_BUILD)/1_synth.v: SYNTH_THREADS = 3
 $(TOP_BUILD)/1_synth.v: $(PLATFORM_COPY)/config.mk $(TOP_SYNTH_FILES) constraints/pool.func.sdc
 	mkdir -p $(TOP_BUILD)
 	$(ORFS_SYNTH) DESIGN_NAME=pool \
