@@ -33,7 +33,10 @@ rc-correlation: rc-fit
 
 # STAGE MARGINS
 stage-margins:
-	python3 scripts/stage_margins.py check --margins flow/margins.txt --level pool_bank --logs $(BANK)
+	status=0; \
+	python3 scripts/stage_margins.py check --margins flow/margins.txt --level pool_bank --logs $(BANK) || status=1; \
+	python3 scripts/stage_margins.py check --margins flow/margins.txt --level pool --logs $(TOP_BUILD) || status=1; \
+	exit $$status
 
 # Endpoint slacks of each stage against the routed and extracted bank, from which the
 # margins are set
@@ -46,4 +49,20 @@ stage-margins-derive: rc-fit
 	python3 scripts/stage_margins.py derive --signoff $(RC)/slacks_route.csv \
 	  --stage place=$(RC)/slacks_place.csv --stage cts=$(RC)/slacks_cts.csv --stage grt=$(RC)/slacks_grt.csv
 
-.PHONY: rc-fit rc-fit-top rc-tables rc-correlation stage-margins stage-margins-derive
+# The top's stages are timed as its own scripts time them, and its routed slack is read on
+# the final stage's extraction.
+TOP_MARGIN_STAGES = place:$(TOP_BUILD)/5_place.odb cts:$(TOP_BUILD)/6_cts.odb grt:$(TOP_BUILD)/7_grt.odb route:$(TOP_BUILD)/final.odb
+RC_TOP_MARGINS = $(RC_TOP)/margins
+stage-margins-derive-top:
+	mkdir -p $(RC_TOP_MARGINS)
+	for entry in $(TOP_MARGIN_STAGES); do \
+	  $(TOP_ENV) MARGIN_LEVEL=pool MARGIN_STAGE=$${entry%%:*} MARGIN_DB=$${entry#*:} MARGIN_SPEF=$(TOP_BUILD)/final.spef \
+	    MARGIN_SLACKS=$(RC_TOP_MARGINS)/slacks_$${entry%%:*}.csv RC_THREADS=$(RC_THREADS) \
+	    openroad -no_splash -exit -threads $(RC_THREADS) -log $(RC_TOP_MARGINS)/slacks_$${entry%%:*}.log \
+	    scripts/stage_margins.tcl || exit 1; \
+	done
+	python3 scripts/stage_margins.py derive --signoff $(RC_TOP_MARGINS)/slacks_route.csv \
+	  --stage place=$(RC_TOP_MARGINS)/slacks_place.csv --stage cts=$(RC_TOP_MARGINS)/slacks_cts.csv \
+	  --stage grt=$(RC_TOP_MARGINS)/slacks_grt.csv
+
+.PHONY: rc-fit rc-fit-top rc-tables rc-correlation stage-margins stage-margins-derive stage-margins-derive-top

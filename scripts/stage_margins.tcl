@@ -1,4 +1,9 @@
-source flow/bank/setup.tcl
+set level [expr {[info exists ::env(MARGIN_LEVEL)] ? $::env(MARGIN_LEVEL) : "pool_bank"}]
+if {$level eq "pool"} {
+  source flow/top/corners.tcl
+} else {
+  source flow/bank/setup.tcl
+}
 set_thread_count [expr {[info exists ::env(RC_THREADS)] ? $::env(RC_THREADS) : 8}]
 set stage $::env(MARGIN_STAGE)
 set database $::env(MARGIN_DB)
@@ -20,18 +25,31 @@ if {![file exists $database]} {
 # Each stage is timed as its own script times it. Placement has ideal clocks and the slow
 # corner only, the later stages have the tree and both corners, and the routed bank is
 # timed on its extraction.
-read_db $database
-if {$stage eq "place"} {
-  read_corners {slow}
-} else {
-  read_corners {slow fast}
+if {$level ni {pool_bank pool}} {
+  fail "MARGIN_LEVEL is $level, not pool_bank or pool"
+}
+set corners [expr {$stage eq "place" ? "slow" : "slow fast"}]
+if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc_func
-if {$stage ne "place"} {
-  set_propagated_clock [all_clocks]
+if {$level eq "pool"} {
+  read_corners $corners
+  read_db $database
+  read_sdc constraints/pool.func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
+  }
+  set_wire_estimates
+} else {
+  read_db $database
+  read_corners $corners
+  read_sdc $sdc_func
+  if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
+  }
+  set_parasitics
 }
-set_parasitics
 
 switch $stage {
   place -

@@ -326,17 +326,3 @@ proc gate_enable_nets {} {
   }
   return [dict values $nets]
 }
-
-# Slack and area figures of a stage, one line each, for the run table
-proc report_stage {stage} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-  }
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, cell area %.1f um2" $stage \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] $area]
-}

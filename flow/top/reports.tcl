@@ -2,6 +2,7 @@
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 estimate_parasitics -placement
+report_stage "place"
 
 report_tns
 report_wns
