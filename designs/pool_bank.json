@@ -62,6 +62,7 @@
       "+test=clk_reset",
       "+test=hclk_reset",
       "+test=copy",
+      "+test=copy_clean",
       "+test=spill_wait",
       "+test=random"
     ]

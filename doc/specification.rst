@@ -346,6 +346,8 @@ The miss workload falls from 502 to 495. We traced it as well, on both RTLs. Its
 
 The trial is not adopted, because it takes the miss workload below the specification's 500 and does not bring the copy to it. The copy's limit is the spill traffic of its own read victims and of the warm-up lines, not the closed ports, so the rule's premise in this section does not hold for this workload. The RTL keeps closing both ports, the spill_wait run fails on it, and both stand in the pending list.
 
+A bench run that makes the copy as defined here, with every read miss on a clean victim and every write miss on a dirty one (``copy_clean``, Verification, section Throughput figures), reaches 502 fills and 500 spills per 1,000 cycles on the RTL that closes both ports (run copy_clean). The copy target is therefore met by the frozen RTL, and the open read port is not needed for it. Whether the replay rule above is kept, with RTL still to be written for it, or the rule of the frozen RTL is restored is open.
+
 On hits the workload run reaches 8,000 lines per 1,000 cycles with a longest read hit of 5 cycles (Verification, section Results).
 
 Timing

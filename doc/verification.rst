@@ -132,6 +132,9 @@ Runs
    * - ``copy``
      - After one set per bank is filled past capacity, every bank reads source lines (misses with clean victims) and writes destination lines with full masks 16 sets apart (misses with dirty victims). Prints ``copy_fill_lines_per_kcycle`` and ``copy_spill_lines_per_kcycle`` over 1,000 cycles, and fails on a request beat without spill data in that window and on fewer than 500 fills (see `Throughput figures`_).
      - S4
+   * - ``copy_clean``
+     - The copy as the specification defines it. In every bank the reads use only sets 0 to 15 and the writes only sets 16 to 31. The write sets are first filled with dirty lines and the read sets with clean lines read from the next level, so that each read miss evicts a clean line and each write miss a dirty one. Then the copy runs with the throttle, window and figures of ``copy`` (``copy_clean_fill_lines_per_kcycle``, ``copy_clean_spill_lines_per_kcycle``) and fails below 500 fills. After the drain it checks its own premise from the spills and fill reads at the next level: it fails on a read miss with a dirty victim, a write miss with a clean one, a set that both reads and writes entered, a copy read without a fill read, and a spill beat that is not a single spill of a victim in the copy's sets.
+     - S4
    * - ``spill_wait``
      - With ``nl_req_ready`` held low, every bank takes full-mask writes of one set, four cycles apart, that evict dirty lines until one waits for a spill entry, and the run fails unless some of the ten writes are still waiting at the port after 100 cycles. The waiting write is the last one taken. Behind it each bank is offered eight reads (three hits, two misses of a never-spilled owner that install zero lines, two misses that take fill entries, and a read of the waiting write's line) and a write of that line with mask ``0x0FF0``. All eight reads must be taken within 40 cycles, while the write still waits, and the hits and zero lines must return within 5 cycles. The read of the waiting line must not return while the channel is held. Then ``nl_req_ready`` is raised, everything drains, and the line is read again. Data are checked against the reference model throughout.
      -
@@ -146,8 +149,11 @@ The ``misses`` and ``copy`` runs print their throughput as figures. The sign-off
 
 - ``bench_fill_lines_per_kcycle`` and ``bench_spill_lines_per_kcycle`` (``misses``)
 - ``bench_copy_fill_lines_per_kcycle`` and ``bench_copy_spill_lines_per_kcycle`` (``copy``)
+- ``bench_copy_clean_fill_lines_per_kcycle`` and ``bench_copy_clean_spill_lines_per_kcycle`` (``copy_clean``)
 
 The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, because the specification now gives a rule for the bank (the open read port behind a write that waits for a spill entry) from which 500 is expected. The RTL does not have that rule, so ``copy`` and ``spill_wait`` fail, and the mutant and coverage checks, which need every run to pass with no mutant on, cannot run. A trial of the rule's RTL (run rtl_rule, not adopted) passed ``spill_wait`` and reached 463 fills per kcycle in ``copy`` and 495 in ``misses``. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
+
+The ``copy`` run does not make the workload that it is named for. Its reads and writes walk the same sets, so a trace found 225 of its 459 reads in the window evicting a dirty line, and 126 of its 496 spills were of warm-up lines (run rtl_rule). ``copy_clean`` keeps the two apart and checks that it does. On the RTL that closes both ports it gives 502 fills and 500 spills per kcycle with no read miss on a dirty victim and no write miss on a clean one, at the pool level and at the bank level, with seeds 1 to 8 (run copy_clean). ``copy`` stays in the bench as a listed miss at 470. Its premise check was seen to fail on three scratch copies of the bench: with the read and write sets overlapped (575 reads and 618 writes in shared sets), with the two warm-ups swapped (407 dirty read victims, 512 clean write victims) and with each write line reused. The bench now has 12 runs, which is the most that the sign-off tool takes.
 
 Cases from the protocol models
 ------------------------------

@@ -754,6 +754,176 @@ module pool_tb;
     wait_quiet();
   endtask
 
+  // COPY WITH CLEAN READ VICTIMS
+
+  // The reads of this copy use only sets 0 to 15 and its writes only sets 16 to 31 of every bank, so a
+  // read miss finds only clean lines to evict and a write miss only dirty ones.
+  localparam int         COPY_SETS = 16;
+  localparam int         COPY_READ_SET = 0;      // first set of the reads
+  localparam int         COPY_WRITE_SET = 16;    // first set of the writes
+  localparam logic [7:0] COPY_OWNER = 12;
+
+  function automatic line_addr_t copy_line(int bank, bit write, longint step);
+    int set;
+    int way;
+    set = (write ? COPY_WRITE_SET : COPY_READ_SET) + int'(step % COPY_SETS);
+    way = (write ? 'h100 : 'h200) + int'(step / COPY_SETS);
+    return line_address(2, COPY_OWNER, set_line(bank, COPY_OWNER, set, way));
+  endfunction
+
+  task automatic test_copy_clean();
+    longint     read_step[BANKS];
+    longint     write_step[BANKS];
+    longint     first_step;
+    longint     copy_start;
+    int unsigned start_beats;
+    line_addr_t copied_reads[$];
+    int         reads_of[BANKS][32];
+    int         writes_of[BANKS][32];
+    int         spills_of[BANKS][32];
+    int         fills;
+    int         spills;
+    int         spilled_lines;
+    int         unfilled_reads;
+    int         dirty_read_victims;
+    int         clean_write_victims;
+    int         shared_reads;
+    int         shared_writes;
+    int         explained_spills;
+    bit         ramped;
+    nl.latency = 16;
+    nl.interleave = 0;
+
+    // write sets full of dirty lines, one spill per bank
+    for (int step = 0; step <= 4 * COPY_SETS; step++)
+      for (int bank = 0; bank < BANKS; bank++)
+        ports.write_line(copy_line(bank, 1, step), 16'hffff, random_line());
+    wait_quiet();
+
+    // read sets full of clean lines
+    for (int step = 0; step < 4 * COPY_SETS; step++)
+      for (int bank = 0; bank < BANKS; bank++)
+        ports.read_line(copy_line(bank, 0, step));
+    wait_quiet();
+
+    // copy
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_step[bank] = 4 * COPY_SETS;
+      write_step[bank] = 4 * COPY_SETS + 1;
+      for (int set = 0; set < 32; set++) begin
+        reads_of[bank][set] = 0;
+        writes_of[bank][set] = 0;
+        spills_of[bank][set] = 0;
+      end
+    end
+    first_step = 4 * COPY_SETS;
+    copy_start = cycle;
+    start_beats = nl.spill_beats({2'd2, COPY_OWNER});
+    ramped = 0;
+    fork
+      while (!ramped || nl.window_open) begin
+        line_addr_t address;
+        @(negedge clk);
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (ports.read_queue[bank].size() < 2 && read_step[bank] < write_step[bank] + 4) begin
+            address = copy_line(bank, 0, read_step[bank]);
+            ports.read_line(address);
+            copied_reads.push_back(address);
+            reads_of[bank][Residency::set_of(address)]++;
+            read_step[bank]++;
+          end
+          if (ports.write_queue[bank].size() < 2 && write_step[bank] < read_step[bank] + 4) begin
+            address = copy_line(bank, 1, write_step[bank]);
+            ports.write_line(address, 16'hffff, random_line());
+            writes_of[bank][Residency::set_of(address)]++;
+            write_step[bank]++;
+          end
+        end
+      end
+      begin
+        longint least;
+        do begin
+          @(negedge clk);
+          least = read_step[0];
+          for (int bank = 1; bank < BANKS; bank++) if (read_step[bank] < least) least = read_step[bank];
+        end while (least < first_step + 80);
+        nl.open_window();
+        ramped = 1;
+        wait_cycles(1000);
+        nl.window_open = 0;
+      end
+    join
+
+    fills = nl.window_fills;
+    spills = nl.window_spill_beats / 2;
+    $display("request channel in the window: %0d idle cycles, %0d spill beats without a fill read, %0d response beats",
+             nl.window_idle_cycles, nl.window_spill_only_beats, nl.window_response_beats);
+    $display("FIGURE copy_clean_fill_lines_per_kcycle %0d", fills);
+    $display("FIGURE copy_clean_spill_lines_per_kcycle %0d", spills);
+    if (nl.window_bare_beats != 0)
+      fail($sformatf("throughput: %0d request beats without spill data in the clean copy window", nl.window_bare_beats));
+    if (fills < 500)
+      fail($sformatf("throughput: %0d fills per kcycle in the clean copy window, below 500", fills));
+    wait_quiet();
+
+    // VICTIMS OF THE COPY
+    // A clean victim leaves no trace at the next level, so victims are counted by set after the drain,
+    // over the whole copy with its window. In a set that only reads enter every spill is a dirty read
+    // victim, and in a set that only writes enter every write without a spill had a clean or invalid
+    // victim. Sets that both enter cannot be told apart, so they fail the run.
+    unfilled_reads = 0;
+    foreach (copied_reads[index])
+      if (!nl.fill_reads_of.exists(copied_reads[index])) unfilled_reads++;
+
+    spilled_lines = 0;
+    foreach (nl.spill_beat0_cycle[address])
+      if (slot_of(address) == {2'd2, COPY_OWNER} && nl.spill_beat0_cycle[address] >= copy_start) begin
+        spills_of[int'(address[2:0])][Residency::set_of(address)]++;
+        spilled_lines++;
+      end
+
+    dirty_read_victims = 0;
+    clean_write_victims = 0;
+    shared_reads = 0;
+    shared_writes = 0;
+    explained_spills = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int set = 0; set < 32; set++) begin
+        int reads;
+        int writes;
+        int dirty;
+        reads = reads_of[bank][set];
+        writes = writes_of[bank][set];
+        dirty = spills_of[bank][set];
+        if (reads != 0 && writes != 0) begin
+          shared_reads += reads;
+          shared_writes += writes;
+          explained_spills += (dirty < reads + writes) ? dirty : reads + writes;
+        end else if (reads != 0) begin
+          dirty_read_victims += (dirty < reads) ? dirty : reads;
+          explained_spills += (dirty < reads) ? dirty : reads;
+        end else if (writes != 0) begin
+          clean_write_victims += (dirty < writes) ? writes - dirty : 0;
+          explained_spills += (dirty < writes) ? dirty : writes;
+        end
+      end
+
+    $display("copy victims from cycle %0d: %0d read misses with a dirty victim, %0d write misses with a clean victim, %0d spills",
+             copy_start, dirty_read_victims, clean_write_victims, spilled_lines);
+    if (2 * explained_spills != nl.spill_beats({2'd2, COPY_OWNER}) - start_beats)
+      fail($sformatf("premise: %0d spill beats in the copy, of which %0d are single spills of victims in the sets of its misses",
+                     nl.spill_beats({2'd2, COPY_OWNER}) - start_beats, 2 * explained_spills));
+    if (unfilled_reads != 0)
+      fail($sformatf("premise: %0d of %0d copy reads took no fill read", unfilled_reads, copied_reads.size()));
+    if (shared_reads != 0 || shared_writes != 0)
+      fail($sformatf("premise: %0d reads and %0d writes of the copy went to sets that take both, whose victims cannot be told apart",
+                     shared_reads, shared_writes));
+    if (dirty_read_victims != 0)
+      fail($sformatf("premise: %0d read misses of the copy evicted a dirty line", dirty_read_victims));
+    if (clean_write_victims != 0)
+      fail($sformatf("premise: %0d write misses of the copy evicted a clean or invalid line", clean_write_victims));
+  endtask
+
   // WRITE WAITING FOR A SPILL ENTRY
 
   // With nl_req_ready held low, every bank evicts dirty lines of set 3 until a write miss waits
@@ -2018,6 +2188,7 @@ module pool_tb;
       "clk_reset":  test_clk_reset();
       "hclk_reset": test_hclk_reset();
       "copy":       test_copy();
+      "copy_clean": test_copy_clean();
       "spill_wait": test_spill_wait();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
