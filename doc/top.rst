@@ -3,7 +3,7 @@ Top level
 
 The top level ``pool`` holds the eight banks and the logic that joins them to the south edge. A band along the south edge carries one station under each bank, the spill/fill arbiter and the next-level registers at its centre, and the register file and AHB bridge beside them. Banks 0 to 3 lie west of the centre and banks 4 to 7 east of it. Everything except the AHB bridge runs on ``clk``. The ports are those of the Ambanja-RF interface, and its bank ports are what a station sees.
 
-The operand ports of the top go straight to the banks, so their timing and their readies belong to the banks. The top reads ``rd_req_ready`` of every bank for one purpose only, which is to learn when the walk after a ``clk`` reset has ended (see Resets).
+The operand ports of the top go straight to the banks, so their timing and their readies belong to the banks. The top reads ``rd_req_ready`` of every bank for one purpose only, which is to learn when the walk after a ``clk`` reset has ended (see Resets). In the layout each ``rd_req_ready`` port stays on its bank pin, and the top's own load of it gets a buffer of its own in the band below the bank. With a port buffer in the band instead, the bank pin drove the wire down to the band and back up to its port, and the port missed setup by 94 ps at global route (top_grt_pa).
 
 Stations
 --------

@@ -25,14 +25,19 @@ if {$mode eq "top"} {
   set output [open $list_file w]
   set straight 0
   set own 0
+  set tapped 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set bank_pins {}
     set others 0
+    set taps 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
         lappend bank_pins $iterm
+      } elseif {[string match "*_bank_tap*" [$inst getName]] && [is_buffer $inst] && [$iterm isInputSignal]} {
+        incr taps
       } else {
         incr others
       }
@@ -40,6 +45,12 @@ if {$mode eq "top"} {
     if {![llength $bank_pins]} {
       incr own
       continue
+    }
+    # An output that a bank drives may also feed one buffer of the top's own loads.
+    if {$taps == 1 && [$bterm getIoType] eq "OUTPUT" && [[lindex $bank_pins 0] isOutputSignal]} {
+      incr tapped
+    } elseif {$taps} {
+      incr others $taps
     }
     if {[llength $bank_pins] != 1 || $others || [llength [$net getBTerms]] != 1} {
       fail "[$bterm getName] reaches [llength $bank_pins] bank pins, $others cells and [llength [$net getBTerms]] ports"
@@ -52,7 +63,7 @@ if {$mode eq "top"} {
   if {!$straight} {
     fail "no port runs straight into a bank"
   }
-  puts "port_buffers: $straight ports run straight into one bank pin each, $own ports meet the top's own cells"
+  puts "port_buffers: $straight ports run straight into one bank pin each ($tapped of them outputs with a buffer for the top's own loads), $own ports meet the top's own cells"
   puts "PORT BUFFERS PASS"
   exit 0
 }
@@ -69,6 +80,9 @@ if {![file exists $list_file]} {
 set file [open $list_file]
 set lines [split [string trim [read $file]] "\n"]
 close $file
+if {![llength $lines]} {
+  fail "$list_file lists no port"
+}
 set checked [dict create]
 set missed 0
 foreach line $lines {
