@@ -422,6 +422,8 @@ Both levels have been routed, extracted and read by whole sign-off runs at SS, T
 
 The bank's setup misses lie between the register tree and the clock gates' branches, which the tree stage balanced on placement estimates, and the ECO took them from -138.6 ps by cell changes only (bank_eco_p). The top's hold misses are at the scan-in pins of the stations' flops and at inputs that run straight into the banks, whose registers are clocked 15 to 52 ps after the top's port registers at FF. The open items and their causes stand in the pending list.
 
+The bank rebuilt with the fitted wire figures (bank_place_u to bank_eco_u, flow of commit ``005081c``) reads -31.1 ps at global route and -89.0 ps routed and extracted. Each ECO round repairs the extraction to +5.4 ps on its own view, and the bank routed again from its guides reads -93.9 ps after the first round, so the ECO does not converge while it routes every net again.
+
 Area
 ~~~~
 
@@ -667,14 +669,16 @@ Stage margins
 
 Each level has a written setup margin for placement, clock tree and global route, and a hold margin from the clock tree on. A stage passes when its worst slack is at least its margin. The margins are set from a routed run of the level. For the 1,000 worst endpoints we take each endpoint's slack at the end of the stage minus its extracted slack at sign-off, at SS for setup and at FF for hold. The margin is the largest loss, rounded up to 5 ps. The signed-off run must meet every margin, and its routed slack must land inside the margin of each earlier stage.
 
-The bank's margins were set from the routed bank bank_eco_p2, whose estimates still used the platform's wire figures: 185 ps of setup at placement, 105 ps at the clock tree and 20 ps at global route, and 70 and 10 ps of hold at the tree and global route. That run misses all five, because its own stages were built to no margin. The top has no margins yet. Both levels get theirs again from the first routed run whose stages estimate with the fitted wires below.
+The bank's margins were set from the routed bank bank_eco_p2, whose estimates still used the platform's wire figures: 185 ps of setup at placement, 105 ps at the clock tree and 20 ps at global route, and 70 and 10 ps of hold at the tree and global route. That run misses all five, because its own stages were built to no margin. The top has no margins yet. ``make stage-margins-derive-top`` derives them from a routed top in the same way, and ``make stage-margins`` checks both levels. Both levels get theirs again from a routed run whose stages estimate with the fitted wires below and whose estimates correlate with extraction (see RC correlation).
 
 RC correlation
 --------------
 
 Placement and global route estimate wires from a per-layer R and C. We fit these to OpenRCX extraction of the routed banks, layer by layer, from the nets whose length lies mostly on one layer, and clock wires separately, because the platform's clock estimate (51 ohm/um) is far above M5's 19. M7 is fitted on the routed top, since the banks do not use it. The target is a global-route delay within 5% of the extracted delay on each of the 1,000 worst paths. It must hold on the final run, and the correlation report goes with the RC table.
 
-The fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on, and no routed run has used them yet.
+The fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on.
+
+The first bank routed with them (bank_route_u) shows a gap that the fit does not hold. Global route is faster than extraction by 6.53% on average over the 1,000 worst paths, with a spread of only 0.51%, and 998 of them lie beyond 5%. A new fit on that route gives per-layer values within 4% of the committed ones, so the gap is not in a layer's R or C. Its cause is open, and so is the target on the final run.
 
 Technology setup
 ----------------

@@ -97,3 +97,13 @@ bank_place_s,pool_bank,place,-32.2,-1068.0,-7.4,,,7385.9
 bank_cts_s,pool_bank,cts,-1.2,-1.2,6.1,,,8249.8
 bank_grt_s,pool_bank,grt,-29.4,-6431.1,-1.4,0,,8254.5
 bank_route_s,pool_bank,route,-64.1,-39912.4,-1.8,,2,8254.5
+bank_place_u,pool_bank,place,-32.2,-1068.0,-7.4,,,7385.9
+bank_cts_u,pool_bank,cts,3.0,0.0,6.5,,,8253.3
+bank_grt_u,pool_bank,grt,-31.1,-6220.7,-0.1,0,,8256.4
+bank_route_u,pool_bank,route,-89.0,-70457.0,-4.4,,4,8256.4
+bank_eco_u1,pool_bank,eco,-93.9,-27080.8,-2.3,,0,8276.5
+top_place_pa,pool,place,34.0,0.0,28.1,,,6052.2
+top_cts_pa,pool,cts,-15.7,-83.4,-23.6,,,7036.9
+top_grt_pa,pool,grt,-94.0,-1275.5,-79.2,0,,7079.1
+top_place_pb,pool,place,42.7,0.0,28.1,,,6052.2
+top_place_pc,pool,place,130.1,0.0,28.0,,,6045.4

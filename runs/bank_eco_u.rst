@@ -1,0 +1,43 @@
+Bank of the fitted wire figures through its ECO (bank_place_u to bank_eco_u)
+===========================================================================
+
+The bank was built from a clean build folder on a new machine, from the frozen RTL (commit ``62fdabe``) with the flow of commit ``005081c``: every estimate sources flow/rc/pool_bank.tcl (fitted on bank_eco_p2), and the ECO repairs with margins of 5 ps for setup and 3 ps for hold and then routes the whole bank again, in two rounds. ``make bank BANK_THREADS=8``. Placement reproduced bank_place_s to the picosecond.
+
+.. code-block:: text
+
+   place: setup WNS -32.2 ps, TNS -1068.0 ps, hold WNS -7.4 ps, cell area 7385.9 um2
+   cts: macro clock arrival 352.3 ps slow (332.1 to 370.5), 176.8 ps fast, ahead by 61.1 ps slow, 27.3 ps fast
+   cts: setup WNS 3.0 ps, TNS 0.0 ps, hold WNS 6.5 ps, cell area 8253.3 um2
+   grt before repair: setup WNS -98.2 ps, TNS -78394.6 ps, hold WNS -12.5 ps, cell area 8253.3 um2
+   grt: setup WNS -31.1 ps, TNS -6220.7 ps, hold WNS -0.1 ps, cell area 8256.4 um2
+   route: 4 markers after seven iterations, 79 min, peak 20.9 GB
+   route (extracted): setup WNS -89.0 ps, TNS -70457.0 ps, hold WNS -4.4 ps
+   eco after repair: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 3.1 ps, cell area 8276.5 um2
+   eco: 336 cells new, moved or changed; 781 nets changed; 49909 nets unwired
+   eco round 1 route: 0 markers, 85 min
+   eco round 2 before repair: setup WNS -93.9 ps, TNS -27080.8 ps, hold WNS -2.3 ps, cell area 8276.5 um2
+   eco round 2 after repair: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 3.1 ps, cell area 8279.7 um2
+   eco: 64 cells new, moved or changed; 177 nets changed; 50060 nets unwired
+   (the second round was routing again when this was written)
+
+The route and both ECO rounds ran beside other jobs: the route shared the machine with a CI run for its first 25 minutes and took 79 minutes, against 34 for the same stage in bank_route_s.
+
+ECO
+---
+
+The first round repaired the extracted route from -89.0 ps to +5.4 ps on its own view, and the bank routed again from the guides read -93.9 ps. The round therefore gained nothing, and the 5 ps margin is far below what the new route takes away. The repair changes 336 cells, but the route that follows changes every wire, so the ECO keeps chasing a new set of paths after each round (as in bank_eco_p and bank_eco_r).
+
+RC correlation on the route
+---------------------------
+
+``scripts/rc_correlation.tcl`` on the routed bank (the route's database, with its extraction) against global route with the committed fit:
+
+.. code-block:: text
+
+   worst setup slack -89.0 ps extracted, -31.1 ps global route
+   delay error (global route - extracted) / extracted: mean -6.53%, deviation 0.51%, largest -8.17%
+   FAIL 998 of 1000 paths differ by more than 5% between global route and extraction
+
+On bank_eco_p2, where the fit was made, the same report gave a mean of -2.15%. A new fit on this route (``make rc-fit``, run rc_fit_u) gives per-layer figures within 4% of the committed ones (M3 31.6 ohm/um and 0.1743 fF/um against 31.6 and 0.1746, the signal average 25.0 ohm/um and 0.1842 fF/um against 25.0 and 0.1847). The error is the same on every path to half a percent, so it is not a layer's R or C. It is a systematic gap between the global-route estimate and extraction that the per-layer fit does not hold, and we have not found it. One possible link to the ECO result above, not checked: where the repair changes a net it may time that net on estimates, which are 6.5% fast, instead of on the extraction.
+
+What was not done: the cause of the 6.5% gap, a fit that covers it, and an ECO that keeps the wires of the nets it does not change.
