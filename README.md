@@ -5,7 +5,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed top with the eight banks in grey, run top_route_h (flow of commit `07ee1d0`), the last routed top](runs/top_route_h.png)
 
-**The design is not signed off.** The last whole sign-off runs are bank_signoff_p2 (bank, commit `06da7fd`'s flow) and top_signoff_h (top, commit `07ee1d0`'s flow on the views of bank_eco_o2). Both fail, on slack, clocks and electrical at both levels and on IR drop at the top, and their build folders are gone with the machine they ran on. This pass (commits `005081c` to this one) rebuilt the bank from a clean checkout with the fitted wire figures (bank_place_u to bank_eco_u, runs/bank_eco_u.rst), and found that its ECO does not converge: each round repairs the extracted route to +5.4 ps and the bank routed again reads -89 to -94 ps, and global route is 6.5% faster than extraction on every path although the per-layer fit is unchanged. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
+**The design is not signed off.** The last whole sign-off runs are bank_signoff_p2 (bank, commit `06da7fd`'s flow) and top_signoff_h (top, commit `07ee1d0`'s flow on the views of bank_eco_o2). The bank's run fails on slack and clocks, and the top's on slack, clocks, electrical, IR drop, levels and the copy goal. Their build folders are gone with the machine they ran on. This pass (commits `005081c` to this one) rebuilt the bank from a clean checkout with the fitted wire figures (bank_place_u to bank_eco_u, runs/bank_eco_u.rst), and found that its ECO does not converge: each round repairs the extracted route to +5.4 ps and the bank routed again reads -89 to -94 ps, and global route is 6.5% faster than extraction on every path although the per-layer fit is unchanged. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
