@@ -1,5 +1,5 @@
-Bank of the fitted wire figures through its ECO (bank_place_u to bank_eco_u)
-===========================================================================
+Bank of the fitted wire figures (bank_place_u to bank_eco_u)
+============================================================
 
 The bank was built from a clean build folder on a new machine, from the frozen RTL (commit ``62fdabe``) with the flow of commit ``005081c``: every estimate sources flow/rc/pool_bank.tcl (fitted on bank_eco_p2), and the ECO repairs with margins of 5 ps for setup and 3 ps for hold and then routes the whole bank again, in two rounds. ``make bank BANK_THREADS=8``. Placement reproduced bank_place_s to the picosecond.
 
@@ -18,14 +18,21 @@ The bank was built from a clean build folder on a new machine, from the frozen R
    eco round 2 before repair: setup WNS -93.9 ps, TNS -27080.8 ps, hold WNS -2.3 ps, cell area 8276.5 um2
    eco round 2 after repair: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 3.1 ps, cell area 8279.7 um2
    eco: 64 cells new, moved or changed; 177 nets changed; 50060 nets unwired
-   (the second round was routing again when this was written)
+   eco round 2 route: 0 markers, 79 min
+   route (final, extracted): setup WNS -36.1 ps, TNS -13428.0 ps, hold WNS 3.0 ps, cell area 8279.7 um2
 
 The route and both ECO rounds ran beside other jobs: the route shared the machine with a CI run for its first 25 minutes and took 79 minutes, against 34 for the same stage in bank_route_s.
 
 ECO
 ---
 
-The first round repaired the extracted route from -89.0 ps to +5.4 ps on its own view, and the bank routed again from the guides read -93.9 ps. The round therefore gained nothing, and the 5 ps margin is far below what the new route takes away. The repair changes 336 cells, but the route that follows changes every wire, so the ECO keeps chasing a new set of paths after each round (as in bank_eco_p and bank_eco_r).
+The first round repaired the extracted route from -89.0 ps to +5.4 ps on its own view, and the bank routed again from the guides read -93.9 ps, so that round gained nothing. The second round repaired the new route to +5.4 ps again, changing only 64 cells, and its reroute read -36.1 ps, against -37.9 ps for bank_eco_p2. Each round's repair works on wires that its own reroute then changes, so the result of a round cannot be told from its repair (as in bank_eco_p and bank_eco_r), and the 5 ps margin is far below what a reroute moves.
+
+The worst paths of the final extraction run from ``u_control.s2_address[32]`` into ``u_data.s3_data[389]`` (-36.1 ps) and ``u_tags.s3_entries[24]`` (-35.7 ps), not from ``u_control.s2_bypass`` as in bank_eco_p2. The tree still clocks the data register files 61.1 ps at SS ahead of the registers (bank_cts_u).
+
+.. image:: bank_eco_u.png
+
+The final layout (klayout picture of ``make bank-image``): register files in grey, cells in blue, taps in green; the router left no marker.
 
 RC correlation on the route
 ---------------------------

@@ -107,3 +107,6 @@ top_cts_pa,pool,cts,-15.7,-83.4,-23.6,,,7036.9
 top_grt_pa,pool,grt,-94.0,-1275.5,-79.2,0,,7079.1
 top_place_pb,pool,place,42.7,0.0,28.1,,,6052.2
 top_place_pc,pool,place,130.1,0.0,28.0,,,6045.4
+bank_eco_u2,pool_bank,eco,-36.1,-13428.0,3.0,,0,8279.7
+top_cts_pc,pool,cts,-19.2,-69.6,-17.8,,,7111.9
+top_grt_pc,pool,grt,-75.0,-7472.7,-107.9,0,,7163.1

@@ -21,11 +21,11 @@ The top's global-route stage of commit ``005081c`` had never run to its end, and
    * - global route before repair, setup / hold (ps)
      - -290.7 / -109.6
      - -207.0 / -116.5
-     - running
+     - -143.4 / -120.3
    * - global route after repair, setup / hold (ps)
      - -94.0 / -79.2
      - stopped
-     - running
+     - -75.0 / -107.9
 
 Tree
 ----
@@ -55,6 +55,20 @@ In pa the worst paths after repair were the eight ``rd_req_ready`` outputs (-94.
                545.5  181.8 1546.7 ^ rd_req_ready[2] (out)
 
 The top reads each bank's ready in its register file (the end of the walk after reset), so the port's net also reached the centre of the band. Its port buffer, placed at the port on the north edge, legalized into the band, so the bank pin drove 70 fF down to the band and the buffer drove the wire back up to the port. The flow now leaves such an output straight on its bank pin and gives the top's own load a buffer of its own below the bank (flow/top/place.tcl, BANK OUTPUT TAPS). In pb the taps were placed after global placement, which had already put a buffer of its own on two of the eight nets, so those two still got a port buffer. In pc the taps go in first, all eight are tapped, and placement slack rose from +34.0 to +130.1 ps.
+
+In pc no ``rd_req_ready`` output is among the worst paths after repair. The worst are now registers at the centre of the band that the next-level inputs feed:
+
+.. code-block:: text
+
+   _49748_/D (SDFHx1_ASAP7_75t_L)       1659.7 1734.7  -75.0 (VIOLATED)
+   u_registers.busy$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1690.8 1758.6  -67.8 (VIOLATED)
+   u_response.fill_data[233]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1653.8 1706.6  -52.8 (VIOLATED)
+
+Hold after repair is worse in pc than in pa (-107.9 against -79.2 ps); its paths were not read.
+
+.. image:: top_place_pc.png
+
+The centre of the band after placement in pc (the placement stage's own picture, reduced with ImageMagick ``convert -resize 800x -colors 16``): cells in grey, the two banks beside the centre in green.
 
 Other paths
 -----------

@@ -5,7 +5,9 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed top with the eight banks in grey, run top_route_h (flow of commit `07ee1d0`), the last routed top](runs/top_route_h.png)
 
-**The design is not signed off.** The last whole sign-off runs are bank_signoff_p2 (bank, commit `06da7fd`'s flow) and top_signoff_h (top, commit `07ee1d0`'s flow on the views of bank_eco_o2). The bank's run fails on slack and clocks, and the top's on slack, clocks, electrical, IR drop, levels and the copy goal. Their build folders are gone with the machine they ran on. This pass (commits `005081c` to this one) rebuilt the bank from a clean checkout with the fitted wire figures (bank_place_u to bank_eco_u, runs/bank_eco_u.rst), and found that its ECO does not converge: each round repairs the extracted route to +5.4 ps and the bank routed again reads -89 to -94 ps, and global route is 6.5% faster than extraction on every path although the per-layer fit is unchanged. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
+![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
+
+**The design is not signed off.** The bank of record is bank_eco_u, rebuilt this pass from a clean checkout with the fitted wire figures (flow of commit `005081c`, runs/bank_eco_u.rst). Its sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS, and meets hold. Its ECO does not converge: each round repairs the extracted route to +5.4 ps, and the bank routed again read -93.9 ps after the first round and -36.1 ps after the second, while global route is 6.5% faster than extraction on every path although the per-layer fit is unchanged. The last top sign-off run is top_signoff_h (flow of commit `07ee1d0`, on the views of bank_eco_o2), which fails on slack, clocks, electrical, IR drop, levels and the copy goal; its build folder is gone with the machine it ran on. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -14,16 +16,17 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -37.9 ps on 116 endpoints after two ECO rounds (flow `06da7fd`); -89.0 ps routed and extracted before the ECO, -93.9 ps after the first ECO round with the fitted wire figures (flow `005081c`) | bank_signoff_p2, bank_eco_u |
-| shader clock at SS, top | 943 ps, setup met | WNS -34.7 ps on 23 endpoints, routed and extracted (flow `07ee1d0`); -94.0 ps at global route on trial bank views (flow `005081c`) | top_signoff_h, top_grt_pa |
-| hold at SS and FF, every mode | met | bank -0.05 ps at FF on 1 endpoint; top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints | bank_signoff_p2, top_signoff_h |
+| shader clock at SS, bank | 943 ps, setup met | WNS -36.1 ps on 938 of 37,752 endpoints after two ECO rounds, with the fitted wire figures (flow `005081c`); -89.0 ps routed before the ECO, -93.9 ps after its first round; -37.9 ps in bank_signoff_p2 | bank_signoff_u, bank_eco_u |
+| shader clock at SS, top | 943 ps, setup met | WNS -34.7 ps on 23 endpoints, routed and extracted (flow `07ee1d0`); -94.0 ps at global route on trial bank views (flow `005081c`), -75.0 ps with the bank-output taps (flow `5c43f5e`) | top_signoff_h, top_grt_pa, top_grt_pc |
+| hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints | bank_signoff_u, top_signoff_h |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 261.0 ps on 74 pins | bank_signoff_p2, top_signoff_h |
 | port-register skew at SS | at most 47.2 ps from the mean | bank 66.4 ps on 64 of 12,043 port registers; top 88.8 ps on 1 of 650 | bank_signoff_p2, top_signoff_h |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
 | fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | copy_clean |
-| SLVT share | at most 35% at each level | bank 11.3% of 48,470 cells; top 6.9% routed | bank_eco_p2, top_route_f |
+| SLVT share | at most 35% at each level | bank 11.5% of 48,475 cells; top 6.9% routed | bank_eco_u, top_route_f |
+| slew at SS, TT and FF | at most 320 ps | bank 328.5 ps on 4 pins at SS, 45 pins at FF up to 350.7 ps (passed in bank_signoff_p2); top 238 pins over | bank_signoff_u, top_signoff_h |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
 | bank size | planned 43,000 cells (limit 86,000) | 43,262 cells synthesized; 48,470 standard cells after routing and the ECO, before fill | bank_signoff_p2, bank_eco_p2 |
 | top's own logic | planned 35,000 cells (limit 70,000) | 34,787 cells synthesized; 44,134 standard cells after routing | top_signoff_h, top_route_h |
@@ -64,7 +67,7 @@ Open (each miss stands in signoff/pending):
 
 - Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. Global route is 6.5% faster than extraction on every path (bank_route_u), a gap that the per-layer fit does not explain.
 - Bank port-register skew (66.4 ps, bank_signoff_p2) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
-- Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from.
+- Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from. With the taps, global route reads -75.0 ps at the centre's registers and -107.9 ps of hold (top_grt_pc).
 - No top has been routed on the new grid, spine and taps, and no top or flat timing run exists on a bank of the fitted flow.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. Whether the specification keeps the open-read-port replay rule is open, since the frozen RTL meets the copy target without it.
 - Stage margins of both levels (the top's derivation is written and not yet run) and the RC correlation target.
