@@ -422,7 +422,7 @@ Both levels have been routed, extracted and read by whole sign-off runs at SS, T
 
 The bank's setup misses lie between the register tree and the clock gates' branches, which the tree stage balanced on placement estimates, and the ECO took them from -138.6 ps by cell changes only (bank_eco_p). The top's hold misses are at the scan-in pins of the stations' flops and at inputs that run straight into the banks, whose registers are clocked 15 to 52 ps after the top's port registers at FF. The open items and their causes stand in the pending list.
 
-The bank rebuilt with the fitted wire figures (bank_place_u to bank_eco_u, flow of commit ``005081c``) reads -31.1 ps at global route and -89.0 ps routed and extracted. Each ECO round repairs the extraction to +5.4 ps on its own view, and the bank routed again from its guides reads -93.9 ps after the first round, so the ECO does not converge while it routes every net again.
+The bank rebuilt with the fitted wire figures (bank_place_u to bank_eco_u, flow of commit ``005081c``) reads -31.1 ps at global route and -89.0 ps routed and extracted. Each ECO round repairs the extraction to +5.4 ps on its own view. The bank routed again from its guides read -93.9 ps after the first round and -36.1 ps after the second (bank_signoff_u, with hold met), so the result of a round cannot be told from its repair while it routes every net again.
 
 Area
 ~~~~
@@ -669,7 +669,7 @@ Stage margins
 
 Each level has a written setup margin for placement, clock tree and global route, and a hold margin from the clock tree on. A stage passes when its worst slack is at least its margin. The margins are set from a routed run of the level. For the 1,000 worst endpoints we take each endpoint's slack at the end of the stage minus its extracted slack at sign-off, at SS for setup and at FF for hold. The margin is the largest loss, rounded up to 5 ps. The signed-off run must meet every margin, and its routed slack must land inside the margin of each earlier stage.
 
-The bank's margins were set from the routed bank bank_eco_p2, whose estimates still used the platform's wire figures: 185 ps of setup at placement, 105 ps at the clock tree and 20 ps at global route, and 70 and 10 ps of hold at the tree and global route. That run misses all five, because its own stages were built to no margin. The top has no margins yet. ``make stage-margins-derive-top`` derives them from a routed top in the same way, and ``make stage-margins`` checks both levels. Both levels get theirs again from a routed run whose stages estimate with the fitted wires below and whose estimates correlate with extraction (see RC correlation).
+The bank's margins are set from bank_eco_u, the first bank whose stages estimate with the fitted wire figures (``make stage-margins-derive``): 130 ps of setup at placement, 80 ps at the clock tree and 45 ps at global route, and 35 and 50 ps of hold at the tree and global route. The mean losses are far smaller (24, 52 and 9 ps of setup), so a few paths set each margin. That run misses the setup margins of its own stages, which were built to none. Before, from bank_eco_p2 with the platform's figures, they were 185, 105 and 20 ps of setup and 70 and 10 ps of hold. The top has no margins yet. ``make stage-margins-derive-top`` derives them from a routed top in the same way, and ``make stage-margins`` checks both levels. Both levels get theirs again from a routed run whose stages estimate with the fitted wires below and whose estimates correlate with extraction (see RC correlation).
 
 RC correlation
 --------------

@@ -20,7 +20,7 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | shader clock at SS, top | 943 ps, setup met | WNS -34.7 ps on 23 endpoints, routed and extracted (flow `07ee1d0`); -94.0 ps at global route on trial bank views (flow `005081c`), -75.0 ps with the bank-output taps (flow `5c43f5e`) | top_signoff_h, top_grt_pa, top_grt_pc |
 | hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints | bank_signoff_u, top_signoff_h |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 261.0 ps on 74 pins | bank_signoff_p2, top_signoff_h |
-| port-register skew at SS | at most 47.2 ps from the mean | bank 66.4 ps on 64 of 12,043 port registers; top 88.8 ps on 1 of 650 | bank_signoff_p2, top_signoff_h |
+| port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top 88.8 ps on 1 of 650 | bank_signoff_u, top_signoff_h |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
@@ -34,7 +34,7 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | power at TT | none | bank 112.9 mW; pool 907.7 mW with its eight banks | bank_signoff_p2, top_signoff_h |
 | coverage | 90% of lines and branches | not measured since the `copy` and `spill_wait` runs fail (the tool reads coverage only from a passing bench); 100% of both at both levels before | top_signoff_h |
 | mutants caught | 26 of 30 and 14 of 20 at each level | not run, for the same reason; all bars met before | top_signoff_h |
-| stage margins | written margins | 5 of 5 missed on the routed bank with the platform's wire figures; not derived again | bank_eco_p2 |
+| stage margins | written margins | bank margins derived again on bank_eco_u (setup 130, 80 and 45 ps at placement, tree and global route; hold 35 and 50 ps); its own stages miss all five, with the routed slack inside each; top not derived | bank_eco_u |
 | RC correlation | within 5% on the 1,000 worst paths | 998 of 1,000 beyond 5% on the bank routed with the fitted figures (global route 6.53% faster on average, spread 0.51%) | bank_route_u |
 
 How to build and test
@@ -66,7 +66,7 @@ Closed:
 Open (each miss stands in signoff/pending):
 
 - Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. Global route is 6.5% faster than extraction on every path (bank_route_u), a gap that the per-layer fit does not explain.
-- Bank port-register skew (66.4 ps, bank_signoff_p2) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
+- Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
 - Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from. With the taps, global route reads -75.0 ps at the centre's registers and -107.9 ps of hold (top_grt_pc).
 - No top has been routed on the new grid, spine and taps, and no top or flat timing run exists on a bank of the fitted flow.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. Whether the specification keeps the open-read-port replay rule is open, since the frozen RTL meets the copy target without it.
