@@ -34,6 +34,23 @@ The worst paths of the final extraction run from ``u_control.s2_address[32]`` in
 
 The final layout (klayout picture of ``make bank-image``): register files in grey, cells in blue, taps in green; the router left no marker.
 
+Sign-off run (bank_signoff_u)
+-----------------------------
+
+``signoff run signoff/pool_bank.toml -j 8 --out build/signoff/pool_bank_u --record`` on the final database, GDS and views. The run was ended by the session's stop after 37 minutes, before ir, levels, goals, faults and record had reported, so runs/signoff.csv holds no row of it.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 4 pins over; worst _59913_/C 0.3285 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.036149 ns, u_control.s2_address[32]$_DFFE_PP_/QN to u_data.s3_data[389]$_SDFFCE_PN0P_/D; 938 of 37752 endpoints miss
+   OPEN  clocks       port_skew/func/SS/clk: 0.053164 ns (at most 0.04715), u_data.rd_rsp_valid$_SDFF_PP0_/CLK at 0.4553, mean 0.4021; 28 of 12043 port registers over
+   FAIL  gatesim      synth and final, test=copy and test=spill_wait, as in the bench
+   OPEN  bench, coverage, mutants (copy and spill_wait)
+
+Hold is met in every mode and corner. Lock, placement, size, grid, structure, design, LVS, parasitics, corners, crossings, equiv, rtl, macros, exceptions, constrained, sdc, routing, DRC and power pass. The slew misses are new against bank_signoff_p2, and port-register skew fell from 66.4 ps on 64 registers to 53.2 ps on 28. The gate-level failures now have pending rows of their own.
+
+Own checks on the final database: scan shift passes through the four chains (3,011 flops, 3,267 cycles), SLVT share 11.5% of 48,475 cells. Stage margins derived on this run (``make stage-margins-derive``): setup 130, 80 and 45 ps at placement, tree and global route, hold 35 and 50 ps at the tree and global route; ``make stage-margins`` then finds all five missed by the run's own stages, with the routed slack inside each.
+
 RC correlation on the route
 ---------------------------
 

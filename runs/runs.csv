@@ -110,3 +110,4 @@ top_place_pc,pool,place,130.1,0.0,28.0,,,6045.4
 bank_eco_u2,pool_bank,eco,-36.1,-13428.0,3.0,,0,8279.7
 top_cts_pc,pool,cts,-19.2,-69.6,-17.8,,,7111.9
 top_grt_pc,pool,grt,-75.0,-7472.7,-107.9,0,,7163.1
+bank_signoff_u,pool_bank,signoff,-36.1,-13428.0,3.0,,0,8279.7
