@@ -21,8 +21,8 @@ pool,setup_slack_ns,-0.034742
 pool,synth_cells,34787
 pool,timed_endpoints,64591
 pool,wire_length_um,1.02701e+06
-pool_bank,bench_copy_fill_lines_per_kcycle,470
-pool_bank,bench_copy_spill_lines_per_kcycle,500
+pool_bank,bench_copy_clean_fill_lines_per_kcycle,502
+pool_bank,bench_copy_clean_spill_lines_per_kcycle,500
 pool_bank,bench_cycles,1525
 pool_bank,bench_fill_lines_per_kcycle,502
 pool_bank,bench_hit_lines_per_kcycle,8000
@@ -30,16 +30,16 @@ pool_bank,bench_read_hit_cycles,5
 pool_bank,bench_spill_lines_per_kcycle,500
 pool_bank,bench_workload_end_ns,1226.8
 pool_bank,bench_workload_start_ns,283.8
-pool_bank,cell_area_um2,8275.32
+pool_bank,cell_area_um2,8279.66
 pool_bank,core_area_um2,16848.4
 pool_bank,die_area_um2,17413.9
 pool_bank,excepted_endpoints,10
 pool_bank,exceptions,7
-pool_bank,hold_slack_ns,-5e-05
+pool_bank,hold_slack_ns,0.003028
 pool_bank,max_delays_ns,10.943
 pool_bank,period_ns,0.943
-pool_bank,power_mw,112.907
-pool_bank,setup_slack_ns,-0.037916
+pool_bank,power_mw,112.897
+pool_bank,setup_slack_ns,-0.036149
 pool_bank,synth_cells,43262
 pool_bank,timed_endpoints,65240
-pool_bank,wire_length_um,464989
+pool_bank,wire_length_um,459457
