@@ -60,7 +60,7 @@ Closed:
 - Specification, interface, bank and top chapters, review table, protocol models, reference model and testbench (12 runs at each level).
 - Full RTL of both levels at full size, frozen at `62fdabe`. The frozen RTL meets every throughput target of the specification on the workloads as defined (copy_clean).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
-- Bank (bank_signoff_p2): 25 sign-off checks passed, clock-pin slew and IR drop (0.68%) among them; slack and port-register skew were left open.
+- Bank (bank_signoff_u, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop and power; slack, port-register skew, slew on 4 pins and the runs of `copy` and `spill_wait` are open. The earlier bank_signoff_p2 passed 25, slew included.
 - Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers.
 
 Open (each miss stands in signoff/pending):
