@@ -245,11 +245,14 @@ proc layer_fit {entries layers kind start required} {
 }
 
 set signal_values [dict filter $platform_rc key M*]
+set base_vias {}
 if {$base_fit ne ""} {
   set file [open $base_fit]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]} {
       dict set signal_values $layer [list [expr {double($res)}] [expr {double($cap)}]]
+    } elseif {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via res]} {
+      dict set base_vias $via [expr {double($res)}]
     }
   }
   close $file
@@ -287,8 +290,110 @@ proc wire_average {entries kind} {
 set signal_wire [wire_average $nets signal]
 set clock_wire [wire_average $nets clock]
 
+# VIAS FOR ESTIMATES
+# Global route holds far fewer vias than the router puts down, most of them at pin access:
+# net3754 of bank_route_u, with 61 pins and 186 um of wire, has 351 vias for 6.0 of its
+# 11.3 kohm, and its wire delay was 91.0 ps on the estimate against 141.2 ps extracted.
+# The estimates therefore take the platform's via resistance times one factor, fitted on
+# the wire delays of the nets on the worst extracted paths. Delay is close to linear in
+# the via resistance, so two estimates give the fit and a third checks it.
+set via_scale 1.0
+set via_report ""
+if {$level eq "pool_bank"} {
+  if {![grt::have_routes]} {
+    fail "$database holds no global route to fit the estimates' vias on"
+  }
+  proc apply_estimate_rc {values scale} {
+    global platform_rc
+    dict for {layer rc} $values {
+      set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+    dict for {key value} $platform_rc {
+      if {[string match V* $key]} {
+        set_layer_rc -via $key -resistance [expr {[lindex $value 0] * $scale}]
+      }
+    }
+  }
+  proc wire_arcs {} {
+    set arcs {}
+    set found [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -sort_by_slack]
+    foreach path_end $found {
+      set points [get_property $path_end points]
+      for {set index 1} {$index < [llength $points]} {incr index} {
+        set from [get_property [lindex $points [expr {$index - 1}]] pin]
+        set to [get_property [lindex $points $index] pin]
+        if {[get_property $from direction] eq "output" && [get_property $to direction] eq "input"} {
+          dict set arcs [get_full_name $from]/[get_full_name $to] [list $from $to]
+        }
+      }
+    }
+    return $arcs
+  }
+  proc arc_delays {arcs} {
+    set delays {}
+    dict for {key pins} $arcs {
+      lassign $pins from to
+      set delay 0.0
+      foreach edge {rise fall} {
+        set start [get_property $from arrival_max_$edge]
+        set end [get_property $to arrival_max_$edge]
+        if {$start ne "" && $end ne "" && $start > -1e20 && $end > -1e20} {
+          set delay [expr {max($delay, $end - $start)}]
+        }
+      }
+      dict set delays $key $delay
+    }
+    return $delays
+  }
+
+  read_spef $rc/rcx.spef
+  set arcs [wire_arcs]
+  set extracted_delays [arc_delays $arcs]
+  set_parasitics
+  apply_estimate_rc $signal_values 1.0
+  estimate_parasitics -global_routing
+  set single [arc_delays $arcs]
+  apply_estimate_rc $signal_values 3.0
+  estimate_parasitics -global_routing
+  set triple [arc_delays $arcs]
+  set numerator 0.0
+  set denominator 0.0
+  set used 0
+  dict for {key extracted} $extracted_delays {
+    set slope [expr {([dict get $triple $key] - [dict get $single $key]) / 2.0}]
+    if {$extracted < 2.0 || $slope <= 0} {
+      continue
+    }
+    set numerator [expr {$numerator + $slope * ($extracted - [dict get $single $key])}]
+    set denominator [expr {$denominator + $slope * $slope}]
+    incr used
+  }
+  if {$used < $fewest_nets} {
+    fail "only $used wire arcs of 2 ps or more on the worst paths to fit the vias on"
+  }
+  set via_scale [expr {1.0 + $numerator / $denominator}]
+  if {$via_scale < 1.0} {
+    fail [format "fitted via factor %.2f is below the platform's value" $via_scale]
+  }
+  apply_estimate_rc $signal_values $via_scale
+  estimate_parasitics -global_routing
+  set fitted [arc_delays $arcs]
+  set sums {0.0 0.0 0.0}
+  dict for {key extracted} $extracted_delays {
+    if {$extracted >= 2.0} {
+      lset sums 0 [expr {[lindex $sums 0] + $extracted}]
+      lset sums 1 [expr {[lindex $sums 1] + [dict get $single $key]}]
+      lset sums 2 [expr {[lindex $sums 2] + [dict get $fitted $key]}]
+    }
+  }
+  set via_report [format "vias for estimates: factor %.2f on the platform's values, fitted on %d wire arcs of the 1,000 worst paths;\nwire delay on them %.0f ps extracted, %.0f ps estimated with the platform's vias, %.0f ps with the factor" \
+    $via_scale $used [lindex $sums 0] [lindex $sums 1] [lindex $sums 2]]
+}
+
 # FITTED FILE
-# M1 and the vias keep the platform's values, since M1 carries pin access only.
+# M1 keeps the platform's values, since it carries pin access only. The vias take the
+# factor above, and the top takes the bank's.
 set output [open $rc/layer_rc.tcl w]
 set run [expr {[info exists ::env(RC_RUN)] && $::env(RC_RUN) ne "" ? $::env(RC_RUN) : [file normalize $database]}]
 puts $output "# Generated by scripts/rc_fit.tcl (make rc-tables): $level wires fitted to OpenRCX on $run"
@@ -301,7 +406,8 @@ puts $output [format "set_wire_rc -clock -resistance %.5E -capacitance %.5E" {*}
 puts $output ""
 dict for {key value} $platform_rc {
   if {[string match V* $key]} {
-    puts $output [format "set_layer_rc -via %s -resistance %.2E" $key [lindex $value 0]]
+    set resistance [expr {[dict exists $base_vias $key] ? [dict get $base_vias $key] : [lindex $value 0] * $via_scale}]
+    puts $output [format "set_layer_rc -via %s -resistance %.3E" $key $resistance]
   }
 }
 close $output
@@ -331,6 +437,9 @@ foreach layer $layers {
   }
 }
 puts $output [format "routed length %.0f um signal, %.0f um clock, %d nets" [lindex $signal_wire 2] [lindex $clock_wire 2] [llength $nets]]
+if {$via_report ne ""} {
+  puts $output $via_report
+}
 close $output
 
 set file [open $rc/layer_rc.txt]
