@@ -678,7 +678,7 @@ Placement and global route estimate wires from a per-layer R and C. We fit these
 
 The fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on.
 
-The first bank routed with them (bank_route_u) shows a gap that the fit does not hold. Global route is faster than extraction by 6.53% on average over the 1,000 worst paths, with a spread of only 0.51%, and 998 of them lie beyond 5%. A new fit on that route gives per-layer values within 4% of the committed ones, so the gap is not in a layer's R or C. Its cause is open, and so is the target on the final run.
+The first bank routed with them (bank_route_u) showed a gap that the layer fit did not hold. Global route was faster than extraction by 6.53% on average over the 1,000 worst paths, with a spread of only 0.51%, and 998 of them lay beyond 5%, while a new fit on that route gave per-layer values within 4% of the committed ones. The cause is the vias. Global route holds far fewer vias than the router puts down, most of them at pin access: net3754, a buffer's net of 61 pins on the worst path of bank_route_u, has 351 vias on 186 um of wire, which carry 6.0 of its 11.3 kohm, and its wire delay was 91.0 ps on the estimate against 141.2 ps extracted. The spread was small because most of the 1,000 paths share a few such nets. The fit therefore also gives the estimates an effective via resistance, the platform's values times one factor, fitted on the wire delays of the wire arcs on the 1,000 worst extracted paths. On the bank of record (bank_eco_u, fit run rc_fit_v) the factor is 3.07 (52.8 ohm for V1 to V3), and global route then lies +2.53% from extraction on average with none of the 1,000 paths beyond 5%, where the previous table gave -3.97% with 35 beyond. This is measured on the run that the factor was fitted on. The target holds only when a bank built with the new table meets it on its own final run.
 
 Technology setup
 ----------------

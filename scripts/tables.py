@@ -118,6 +118,14 @@ def read_fit_table(path):
             table["not_fitted"][(match[1], match[2])] = match[3]
         elif match := re.fullmatch(r"routed length (\d+) um signal, (\d+) um clock, (\d+) nets", line.strip()):
             table["length"] = tuple(int(match[group]) for group in (1, 2, 3))
+        elif match := re.fullmatch(rf"vias for estimates: factor ({NUMBER}) on the platform's values, fitted on (\d+) wire arcs "
+                                   r"of the 1,000 worst paths;", line.strip()):
+            table["vias"] = {"factor": float(match[1]), "arcs": int(match[2])}
+        elif match := re.fullmatch(rf"wire delay on them ({NUMBER}) ps extracted, ({NUMBER}) ps estimated with the platform's "
+                                   rf"vias, ({NUMBER}) ps with the factor", line.strip()):
+            if "vias" not in table:
+                raise Failure(f"{path}:{number}: wire delays without the via factor line")
+            table["vias"].update(extracted=float(match[1]), platform=float(match[2]), fitted=float(match[3]))
         else:
             raise Failure(f"{path}:{number}: cannot read '{line.strip()}'")
     if table["length"] is None:
@@ -415,10 +423,25 @@ def write_document(arguments):
         kept = bank["fitted"]["via"].get(via)
         if kept is None:
             raise Failure(f"{arguments.rc}/layer_rc.tcl has no value for {via}")
+        vias = bank["table"].get("vias")
+        factor = vias["factor"] if vias else 1.0
+        scaled = abs(kept - platform["via"][via] * factor) < 0.01 * kept
         via_rows.append([via, f"{platform['via'][via]:.1f}", f"{kept:.1f}",
-                         "the platform's value" if abs(kept - platform["via"][via]) < 0.05 else "differs from the platform"])
-    out += ["Vias are not fitted. The fit takes each net's vias off its extracted resistance at the platform's values, "
-            "and the fitted file keeps them.", ""]
+                         ("the platform's value" if factor == 1.0 else f"the platform's value times {factor:.2f}")
+                         if scaled else "differs from the platform's value and the factor"])
+    vias = bank["table"].get("vias")
+    if vias is None:
+        out += ["Vias are not fitted. The fit takes each net's vias off its extracted resistance at the platform's values, "
+                "and the fitted file keeps them.", ""]
+    else:
+        if "fitted" not in vias:
+            raise Failure(f"{arguments.rc}/layer_rc.txt has the via factor but no wire delays")
+        out += ["The layer fit takes each net's vias off its extracted resistance at the platform's values. Global route "
+                "holds far fewer vias than the router puts down, most of them at pin access, so the estimates take the "
+                "platform's via resistance times one factor. It is fitted on the wire delays of the wire arcs on the 1,000 "
+                f"worst extracted paths: {vias['factor']:.2f} on {thousands(vias['arcs'])} arcs, whose wire delay is "
+                f"{thousands(round(vias['extracted']))} ps extracted, {thousands(round(vias['platform']))} ps estimated with "
+                f"the platform's vias and {thousands(round(vias['fitted']))} ps with the factor.", ""]
     out += list_table(["via", "platform (ohm)", "fitted file (ohm)", "value"], via_rows)
 
     # CORRELATION
