@@ -111,3 +111,9 @@ bank_eco_u2,pool_bank,eco,-36.1,-13428.0,3.0,,0,8279.7
 top_cts_pc,pool,cts,-19.2,-69.6,-17.8,,,7111.9
 top_grt_pc,pool,grt,-75.0,-7472.7,-107.9,0,,7163.1
 bank_signoff_u,pool_bank,signoff,-36.1,-13428.0,3.0,,0,8279.7
+bank_place_v,pool_bank,place,-30.5,-8753.3,-7.4,,,7393.4
+bank_cts_v,pool_bank,cts,-30.1,-1586.4,8.5,,,8268.4
+bank_grt_v,pool_bank,grt,-79.3,-47725.4,0.0,0,,8297.5
+bank_place_w,pool_bank,place,-60.8,-20139.1,-7.4,,,7437.1
+bank_cts_w,pool_bank,cts,-63.4,-93886.3,7.4,,,8431.1
+bank_grt_w,pool_bank,grt,-100.0,-56025.1,-9.0,0,,8509.0
