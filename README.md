@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
 
-**The design is not signed off.** The bank of record is bank_eco_u, rebuilt this pass from a clean checkout with the fitted wire figures (flow of commit `005081c`, runs/bank_eco_u.rst). Its sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS, and meets hold. Its ECO does not converge: each round repairs the extracted route to +5.4 ps, and the bank routed again read -93.9 ps after the first round and -36.1 ps after the second, while global route is 6.5% faster than extraction on every path although the per-layer fit is unchanged. The last top sign-off run is top_signoff_h (flow of commit `07ee1d0`, on the views of bank_eco_o2), which fails on slack, clocks, electrical, IR drop, levels and the copy goal; its build folder is gone with the machine it ran on. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_eco_u, rebuilt this pass from a clean checkout with the fitted wire figures (flow of commit `005081c`, runs/bank_eco_u.rst). Its sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS, and meets hold. Its ECO does not converge: each round repairs the extracted route to +5.4 ps, and the bank routed again read -93.9 ps after the first round and -36.1 ps after the second. The gap between global route and extraction is the router's pin-access vias, which global route does not hold; with a fitted via factor the estimate of the bank of record lies within 5% of extraction on all 1,000 worst paths (runs/rc_fit_v.rst), and a bank built with it reads -79.3 ps at global route (runs/bank_grt_v.rst). The last top sign-off run is top_signoff_h (flow of commit `07ee1d0`, on the views of bank_eco_o2), which fails on slack, clocks, electrical, IR drop, levels and the copy goal; its build folder is gone with the machine it ran on. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -65,11 +65,11 @@ Closed:
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. Global route is 6.5% faster than extraction on every path (bank_route_u), a gap that the per-layer fit does not explain.
+- Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. An ECO that routes only its changed nets stopped on a scan-enable pin without an access point (DRT-1231). Global route now sees the loss (-79.3 ps, bank_grt_v), and its worst class pays 170 ps of clock skew into the register files, whose tree was balanced on placement estimates.
 - Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
 - Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from. With the taps, global route reads -75.0 ps at the centre's registers and -107.9 ps of hold (top_grt_pc).
 - No top has been routed on the new grid, spine and taps, and no top or flat timing run exists on a bank of the fitted flow.
-- The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. Whether the specification keeps the open-read-port replay rule is open, since the frozen RTL meets the copy target without it.
+- The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
 - Stage margins of both levels (the top's derivation is written and not yet run) and the RC correlation target.
 
 Repository
