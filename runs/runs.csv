@@ -117,3 +117,7 @@ bank_grt_v,pool_bank,grt,-79.3,-47725.4,0.0,0,,8297.5
 bank_place_w,pool_bank,place,-60.8,-20139.1,-7.4,,,7437.1
 bank_cts_w,pool_bank,cts,-63.4,-93886.3,7.4,,,8431.1
 bank_grt_w,pool_bank,grt,-100.0,-56025.1,-9.0,0,,8509.0
+top_place_v,pool,place,124.0,0.0,28.2,,,6046.3
+top_cts_v,pool,cts,-9.0,-16.9,-18.7,,,7083.6
+top_grt_v,pool,grt,-60.8,-1780.7,-57.2,0,,7140.1
+top_route_v,pool,route,-77.7,-4414.1,-59.4,,15,7140.1

@@ -3,7 +3,7 @@ Ambanja-RF
 
 Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory and tile memory share one tagged 64 KB pool of 64-byte lines, allocated on first use and backed by the next cache level. It is eight identical hardened banks (`pool_bank`, four 32x46 tag register files and eight 128x64 masked data register files each) in one row under a top level (`pool`) that holds the stations, the spill/fill arbiter, the next-level channels, the occupancy counters and an AHB-Lite register port. The kit is ASAP7 and the shader clock is 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
-![Routed top with the eight banks in grey, run top_route_h (flow of commit `07ee1d0`), the last routed top](runs/top_route_h.png)
+![Routed top on the bank of record, 15 router markers, run top_route_v (flow of commit `e88eb4d`)](runs/top_route_v.png)
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
 
@@ -17,7 +17,7 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | target | specification | measured | run |
 |---|---|---|---|
 | shader clock at SS, bank | 943 ps, setup met | WNS -36.1 ps on 938 of 37,752 endpoints after two ECO rounds, with the fitted wire figures (flow `005081c`); -89.0 ps routed before the ECO, -93.9 ps after its first round; -37.9 ps in bank_signoff_p2 | bank_signoff_u, bank_eco_u |
-| shader clock at SS, top | 943 ps, setup met | WNS -34.7 ps on 23 endpoints, routed and extracted (flow `07ee1d0`); -94.0 ps at global route on trial bank views (flow `005081c`), -75.0 ps with the bank-output taps (flow `5c43f5e`) | top_signoff_h, top_grt_pa, top_grt_pc |
+| shader clock at SS, top | 943 ps, setup met | WNS -77.7 ps, TNS -4,414.1 ps, routed on the views of bank_eco_u and extracted by the flow's final stage, no sign-off run (flow `e88eb4d`); -34.7 ps in top_signoff_h (flow `07ee1d0`) | top_route_v, top_signoff_h |
 | hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints | bank_signoff_u, top_signoff_h |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 261.0 ps on 74 pins | bank_signoff_p2, top_signoff_h |
 | port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top 88.8 ps on 1 of 650 | bank_signoff_u, top_signoff_h |
@@ -68,7 +68,7 @@ Open (each miss stands in signoff/pending):
 - Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. An ECO that routes only its changed nets stopped on a scan-enable pin without an access point (DRT-1231). Global route now sees the loss (-79.3 ps, bank_grt_v), and its worst class pays 170 ps of clock skew into the register files, whose tree was balanced on placement estimates.
 - Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
 - Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from. With the taps, global route reads -75.0 ps at the centre's registers and -107.9 ps of hold (top_grt_pc).
-- No top has been routed on the new grid, spine and taps, and no top or flat timing run exists on a bank of the fitted flow.
+- The top is routed on the views of the bank of record with the new grid, spine and taps (top_route_v, 15 markers): setup -77.7 ps in the arbiter's skid select, hold -59.4 ps at the straight operand inputs. Its sign-off run, flat timing, IR drop and electrical checks have not been run on it.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
 - Stage margins of both levels (the top's derivation is written and not yet run) and the RC correlation target.
 
