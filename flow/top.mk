@@ -104,7 +104,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
 TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl flow/rc/pool.tcl constraints/pool.func.sdc
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/test_fanout.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS)

@@ -12,8 +12,15 @@ set block [ord::get_db_block]
 # banks 0 and 7 had 1.4 ns of wire delay). Now that the views give the pins a load,
 # repair_design takes the nets that break a slew or capacitance limit, and timing repair
 # after the tree takes the rest.
+# The test inputs are freed here as well. In the placement session, repair_design left the
+# net of scan_en's port buffer with all its 10,234 loads (524.8 ns of slew at SS in
+# top_signoff_v), while the same command in this fresh session buffers it; the cause is not
+# known, so the stage checks the fanout of both test inputs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+source flow/top/test_fanout.tcl
 detailed_placement
 
 # CLOCK BUFFERS
