@@ -1,6 +1,6 @@
 name,figure,value
-pool,bench_copy_fill_lines_per_kcycle,470
-pool,bench_copy_spill_lines_per_kcycle,500
+pool,bench_copy_clean_fill_lines_per_kcycle,502
+pool,bench_copy_clean_spill_lines_per_kcycle,500
 pool,bench_cycles,1525
 pool,bench_fill_lines_per_kcycle,502
 pool,bench_hit_lines_per_kcycle,8000
@@ -8,19 +8,15 @@ pool,bench_read_hit_cycles,5
 pool,bench_spill_lines_per_kcycle,500
 pool,bench_workload_end_ns,1226.8
 pool,bench_workload_start_ns,283.8
-pool,cell_area_um2,7092.91
+pool,cell_area_um2,7140.13
 pool,core_area_um2,192179
 pool,die_area_um2,192787
-pool,excepted_endpoints,318
-pool,exceptions,16
-pool,hold_slack_ns,-0.092238
-pool,max_delays_ns,10.943
+pool,hold_slack_ns,-0.04479
 pool,period_ns,0.943
-pool,power_mw,907.697
-pool,setup_slack_ns,-0.034742
+pool,power_mw,911.176
+pool,setup_slack_ns,-0.077661
 pool,synth_cells,34787
-pool,timed_endpoints,64591
-pool,wire_length_um,1.02701e+06
+pool,wire_length_um,1.01808e+06
 pool_bank,bench_copy_clean_fill_lines_per_kcycle,502
 pool_bank,bench_copy_clean_spill_lines_per_kcycle,500
 pool_bank,bench_cycles,1525
