@@ -5,7 +5,7 @@ BANK ?= build/bank
 BANK_THREADS ?= 8
 export BANK_BUILD = $(BANK)
 OPENROAD = openroad -no_splash -exit -threads $(BANK_THREADS)
-BANK_SCRIPTS = flow/bank/setup.tcl flow/rc/pool_bank.tcl $(wildcard flow/cells/*.txt) $(PLATFORM_COPY)/config.mk
+BANK_SCRIPTS = flow/bank/setup.tcl flow/platform_vias.tcl flow/rc/pool_bank.tcl $(wildcard flow/cells/*.txt) $(PLATFORM_COPY)/config.mk
 
 # BANK STAGES
 # Each stage reads the database of the one before, so make restarts from the stage whose

@@ -102,7 +102,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/ch
 # The ECO and the later stages read the bank's final timing views of both corners when
 # they exist.
 TOP_BANK_VIEWS = $(wildcard $(BANK_LIB) $(BANK_FAST_LIB))
-TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl flow/rc/pool.tcl constraints/pool.func.sdc
+TOP_CORNER_SCRIPTS = flow/top/setup.tcl flow/top/corners.tcl flow/platform_vias.tcl flow/rc/pool.tcl constraints/pool.func.sdc
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/test_fanout.tcl $(TOP_CORNER_SCRIPTS) $(TOP_BANK_VIEWS) flow/cells/hold_delay.txt
 	$(call top_stage,cts,6_cts)

@@ -114,6 +114,7 @@ bank_signoff_u,pool_bank,signoff,-36.1,-13428.0,3.0,,0,8279.7
 bank_place_v,pool_bank,place,-30.5,-8753.3,-7.4,,,7393.4
 bank_cts_v,pool_bank,cts,-30.1,-1586.4,8.5,,,8268.4
 bank_grt_v,pool_bank,grt,-79.3,-47725.4,0.0,0,,8297.5
+bank_route_v,pool_bank,route,-93.3,,,,8,
 bank_place_w,pool_bank,place,-60.8,-20139.1,-7.4,,,7437.1
 bank_cts_w,pool_bank,cts,-63.4,-93886.3,7.4,,,8431.1
 bank_grt_w,pool_bank,grt,-100.0,-56025.1,-9.0,0,,8509.0
@@ -121,3 +122,4 @@ top_place_v,pool,place,124.0,0.0,28.2,,,6046.3
 top_cts_v,pool,cts,-9.0,-16.9,-18.7,,,7083.6
 top_grt_v,pool,grt,-60.8,-1780.7,-57.2,0,,7140.1
 top_route_v,pool,route,-77.7,-4414.1,-59.4,,15,7140.1
+top_signoff_v,pool,signoff,-77.7,-4419.0,-44.8,,3,7140.1

@@ -25,6 +25,7 @@ if {![design_is_routed]} {
 # The kit's rules hold a single process corner (model 0), so every corner is extracted
 # with it and the three files carry the same parasitics.
 define_process_corner -ext_model_index 0 $corner
+source flow/platform_vias.tcl
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 puts "handoff: $spef, corner $corner, from $database"

@@ -77,6 +77,7 @@ if {[dict size $clock_nets] == 0} {
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
+source flow/platform_vias.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $rc/rcx.spef
 

@@ -1,5 +1,8 @@
 include = "signoff/pool.limits.toml"
 design = "designs/pool.json"
+# The timing audit of the top (sdc, exceptions, clocks, constrained) had not ended after
+# 60 minutes at the default patience, beside other runs (top_signoff_v).
+patience = 6
 
 # A trial layout or trial bank views are judged with -D top=... or -D bank_views=...
 [vars]

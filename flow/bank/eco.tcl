@@ -28,10 +28,12 @@ set block [ord::get_db_block]
 # read the same parasitics. Nets that the repair changes have no wire load in the repair's
 # own figures, so the route at the end is extracted again in the final stage.
 define_process_corner -ext_model_index 0 X
+source flow/platform_vias.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$eco_out.before.spef
 read_spef -corner slow $build/$eco_out.before.spef
 read_spef -corner fast $build/$eco_out.before.spef
+source flow/rc/pool_bank.tcl
 report_stage "eco before repair"
 
 # What the ECO changes is found by comparing each net's pins and each cell's place before

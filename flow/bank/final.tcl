@@ -6,6 +6,7 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 # FINAL DATABASE
+source flow/platform_vias.tcl
 # Written before extraction, which drops the router's patches from the block.
 global_connect
 check_placement -verbose

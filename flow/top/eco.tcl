@@ -16,10 +16,12 @@ file mkdir $reports
 # bank's ECO does.
 
 define_process_corner -ext_model_index 0 X
+source flow/platform_vias.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/9_eco.before.spef
 read_spef -corner slow $::env(TOP_BUILD)/9_eco.before.spef
 read_spef -corner fast $::env(TOP_BUILD)/9_eco.before.spef
+source flow/rc/pool.tcl
 report_stage "eco before repair"
 report_bank_clocks
 

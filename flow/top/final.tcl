@@ -8,6 +8,7 @@ set reports $build/reports
 file mkdir $reports
 
 # FINAL DATABASE
+source flow/platform_vias.tcl
 # Written before extraction, which drops the router's patches from the block.
 global_connect
 check_placement -verbose
