@@ -414,15 +414,27 @@ Both levels have been routed, extracted and read by whole sign-off runs at SS, T
      - -37.9 at SS, 116 endpoints
      - -0.05 at FF, 1 endpoint
      - ``u_control.s2_bypass`` into the read address of a data register file
+   * - bank_signoff_u
+     - ``pool_bank``, bank of record
+     - -36.1 at SS, 938 endpoints
+     - met
+     - ``u_control.s2_address`` into ``u_data.s3_data``
    * - top_signoff_h
      - ``pool`` on bank_eco_o2's views
      - -34.7 at SS, 23 endpoints
      - -92.2 at SS, -77.3 at FF
      - ``up_occ_dec_space`` of bank 7 into its station's ``centre_dec``
+   * - top_signoff_v
+     - ``pool`` on bank_eco_u's views, spine and group matching
+     - -77.7 at SS, 174 endpoints
+     - -34.2 at SS, -44.8 at FF
+     - ``u_arbiter.u_west.count`` into ``u_arbiter.skid``
 
 The bank's setup misses lie between the register tree and the clock gates' branches, which the tree stage balanced on placement estimates, and the ECO took them from -138.6 ps by cell changes only (bank_eco_p). The top's hold misses are at the scan-in pins of the stations' flops and at inputs that run straight into the banks, whose registers are clocked 15 to 52 ps after the top's port registers at FF. The open items and their causes stand in the pending list.
 
 The bank rebuilt with the fitted wire figures (bank_place_u to bank_eco_u, flow of commit ``005081c``) reads -31.1 ps at global route and -89.0 ps routed and extracted. Each ECO round repairs the extraction to +5.4 ps on its own view. The bank routed again from its guides read -93.9 ps after the first round and -36.1 ps after the second (bank_signoff_u, with hold met), so the result of a round cannot be told from its repair while it routes every net again.
+
+Flat timing of top_route_v with eight copies of bank_eco_u reads -280.8 ps of setup at SS where the top on the views read +108.2 ps on the same path (flat_v). The views hold scalar setup and hold values, taken with an ideal edge at each pin, and a 407 um net had reached a bank input with 1,190 ps of slew. Every input of the bank's views therefore carries a max_transition of 60 ps, which the top's repair and sign-off keep to. The views' remaining error is measured against flat timing on the final pair.
 
 Area
 ~~~~
@@ -592,14 +604,14 @@ The first grid had M7 straps every 10.8 um across the banks and M8 and M9 every 
      - 43.7 (6.24%)
      - 5.1 (0.73%)
 
-M9 carries no drop, since the analysis feeds the net over its M9 pins. The worst point of this grid is the topmost VDD pin of ``g_bank[3]``. With the bank's 0.68% the drop is 1.86% per rail at most, inside the 3%. The sign-off check itself, run on top_route_k's routed layout with its grid replaced by this one and its cells at their workload power, gives the same 1.18% on VDD and 0.73% on VSS (top_pdn_b). No top has been routed on this grid yet.
+M9 carries no drop, since the analysis feeds the net over its M9 pins. The worst point of this grid is the topmost VDD pin of ``g_bank[3]``. With the bank's 0.68% the drop is 1.86% per rail at most, inside the 3%. The sign-off check itself, run on top_route_k's routed layout with its grid replaced by this one and its cells at their workload power, gives the same 1.18% on VDD and 0.73% on VSS (top_pdn_b). The first top routed on this grid, top_route_v, reads 1.18% on VDD and 0.80% on VSS in its sign-off run (top_signoff_v).
 
 The drop at a pin's middle depends on how far the nearest M7 strap of its net lies from the bank's centre line. With the banks' M7 straps shifted to put the centre line midway between two VDD straps, and then midway between two VSS straps, the drop was 1.18% and 1.02% on VDD and 0.95% and 1.11% on VSS (top_pdn_b), so the top's share stays under 1.2% wherever the straps fall.
 
 Vt
 ~~
 
-SLVT cells are at most 35% of the cells at each level. LVT and RVT are not restricted. The placed bank has 9.6% (bank_130c). The top's share has not been reported yet.
+SLVT cells are at most 35% of the cells at each level. LVT and RVT are not restricted. The placed bank has 9.6% (bank_130c). On the final databases the bank of record has 11.5% (bank_eco_u) and the top 7.8% (top_route_v), from ``make slvt-share``.
 
 Floorplan
 ---------
@@ -676,9 +688,11 @@ RC correlation
 
 Placement and global route estimate wires from a per-layer R and C. We fit these to OpenRCX extraction of the routed banks, layer by layer, from the nets whose length lies mostly on one layer, and clock wires separately, because the platform's clock estimate (51 ohm/um) is far above M5's 19. M7 is fitted on the routed top, since the banks do not use it. The target is a global-route delay within 5% of the extracted delay on each of the 1,000 worst paths. It must hold on the final run, and the correlation report goes with the RC table.
 
-The fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on.
+The first fit was made on the extracted bank bank_eco_p2 and, for the top's signal and clock averages, on top_route_k (``make rc-tables``, which writes the generated files of flow/rc). The top routes only 1.3 mm of its 977 mm of signal wire on M7, and no net lies mostly on it, so M7 keeps the platform's value. Against the platform, the fit lowers the resistance of M2 from 46.2 to 30.2 ohm/um and of the clock average from 51.4 to 25.6 ohm/um, and raises the capacitance of every layer by 2 to 13%. On bank_eco_p2, global route with the fitted values came within 5% of extraction on 984 of the 1,000 worst paths, 2.15% faster on average and at most 11.88% off. Every estimate of both levels uses the fitted files from commit ``bc88181`` on.
 
 The first bank routed with them (bank_route_u) showed a gap that the layer fit did not hold. Global route was faster than extraction by 6.53% on average over the 1,000 worst paths, with a spread of only 0.51%, and 998 of them lay beyond 5%, while a new fit on that route gave per-layer values within 4% of the committed ones. The cause is the vias. Global route holds far fewer vias than the router puts down, most of them at pin access: net3754, a buffer's net of 61 pins on the worst path of bank_route_u, has 351 vias on 186 um of wire, which carry 6.0 of its 11.3 kohm, and its wire delay was 91.0 ps on the estimate against 141.2 ps extracted. The spread was small because most of the 1,000 paths share a few such nets. The fit therefore also gives the estimates an effective via resistance, the platform's values times one factor, fitted on the wire delays of the wire arcs on the 1,000 worst extracted paths. On the bank of record (bank_eco_u, fit run rc_fit_v) the factor is 3.07 (52.8 ohm for V1 to V3), and global route then lies +2.53% from extraction on average with none of the 1,000 paths beyond 5%, where the previous table gave -3.97% with 35 beyond. This is measured on the run that the factor was fitted on. The target holds only when a bank built with the new table meets it on its own final run.
+
+The first bank built and routed with the factor (bank_v, rc_bank_v) first extracted three times the platform's via resistance, because ``set_layer_rc -via`` writes the scaled value into the database's technology and OpenRCX reads it from there. The platform's via resistances are now put back before every extraction and before every final database is written (flow/platform_vias.tcl). Extracted that way, bank_v lies -3.07% from global route on average (deviation 2.06%, largest -7.47%), and 58 of its 1,000 worst paths are beyond 5%, all from ``u_control.s2_bypass`` into ``u_data.s3_data``. Its worst setup reads -79.3 ps at global route and -93.3 ps extracted, where bank_u had read -31.1 and -89.0 ps. The 5% target is therefore not met on a run that the factor was not fitted on. The top's table was fitted again on top_route_v (rc_top_v): it takes the bank's layers and vias and its own signal and clock averages, and M7 still has too few nets to fit.
 
 Technology setup
 ----------------
