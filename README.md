@@ -17,25 +17,25 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | target | specification | measured | run |
 |---|---|---|---|
 | shader clock at SS, bank | 943 ps, setup met | WNS -36.1 ps on 938 of 37,752 endpoints after two ECO rounds, with the fitted wire figures (flow `005081c`); -89.0 ps routed before the ECO, -93.9 ps after its first round; -37.9 ps in bank_signoff_p2 | bank_signoff_u, bank_eco_u |
-| shader clock at SS, top | 943 ps, setup met | WNS -77.7 ps, TNS -4,414.1 ps, routed on the views of bank_eco_u and extracted by the flow's final stage, no sign-off run (flow `e88eb4d`); -34.7 ps in top_signoff_h (flow `07ee1d0`) | top_route_v, top_signoff_h |
-| hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -92.2 ps at SS and -77.3 ps at FF on up to 5,943 endpoints | bank_signoff_u, top_signoff_h |
+| shader clock at SS, top | 943 ps, setup met | WNS -77.7 ps on 174 endpoints, on the views of bank_eco_u (flow `e88eb4d`); flat timing with the routed banks -280.8 ps, on a bank input edge that the views did not limit | top_signoff_v, flat_v |
+| hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints, both modes (-92.2 and -77.3 ps in top_signoff_h) | bank_signoff_u, top_signoff_v |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 261.0 ps on 74 pins | bank_signoff_p2, top_signoff_h |
 | port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top 88.8 ps on 1 of 650 | bank_signoff_u, top_signoff_h |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
 | fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | copy_clean |
-| SLVT share | at most 35% at each level | bank 11.5% of 48,475 cells; top 6.9% routed | bank_eco_u, top_route_f |
-| slew at SS, TT and FF | at most 320 ps | bank 328.5 ps on 4 pins at SS, 45 pins at FF up to 350.7 ps (passed in bank_signoff_p2); top 238 pins over | bank_signoff_u, top_signoff_h |
+| SLVT share | at most 35% at each level | bank 11.5% of 48,475 cells; top 7.8% of 45,427 cells, both on the final databases | bank_eco_u, top_route_v |
+| slew at SS, TT and FF | at most 320 ps | bank 328.5 ps on 4 pins at SS, 45 pins at FF up to 350.7 ps (passed in bank_signoff_p2); top 10,766 pins over, nearly all on one unbuffered scan_en net (238 in top_signoff_h) | bank_signoff_u, top_signoff_v |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
 | bank size | planned 43,000 cells (limit 86,000) | 43,262 cells synthesized; 48,470 standard cells after routing and the ECO, before fill | bank_signoff_p2, bank_eco_p2 |
 | top's own logic | planned 35,000 cells (limit 70,000) | 34,787 cells synthesized; 44,134 standard cells after routing | top_signoff_h, top_route_h |
-| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 6.32% on VDD with the first grid, 1.18% on VDD and 0.73% on VSS on the same layout with the present grid (analysis only) | bank_signoff_p2, top_signoff_h, top_pdn_b |
+| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 1.18% on VDD and 0.80% on VSS, routed on the present grid (6.32% with the first grid) | bank_signoff_p2, top_signoff_v |
 | power at TT | none | bank 112.9 mW; pool 907.7 mW with its eight banks | bank_signoff_p2, top_signoff_h |
 | coverage | 90% of lines and branches | not measured since the `copy` and `spill_wait` runs fail (the tool reads coverage only from a passing bench); 100% of both at both levels before | top_signoff_h |
 | mutants caught | 26 of 30 and 14 of 20 at each level | not run, for the same reason; all bars met before | top_signoff_h |
 | stage margins | written margins | bank margins derived again on bank_eco_u (setup 130, 80 and 45 ps at placement, tree and global route; hold 35 and 50 ps); its own stages miss all five, with the routed slack inside each; top not derived | bank_eco_u |
-| RC correlation | within 5% on the 1,000 worst paths | with the via factor fitted on it, 0 of 1,000 beyond 5% (mean +2.53%) on the bank of record; not yet measured on a bank built with that table | bank_eco_u, rc_fit_v |
+| RC correlation | within 5% on the 1,000 worst paths | bank_v, built and routed with the table: 58 of 1,000 beyond 5% (mean -3.07%, largest -7.47%); 0 of 1,000 on bank_eco_u, where the factor was fitted | rc_bank_v, rc_fit_v |
 
 How to build and test
 ---------------------
