@@ -4,6 +4,7 @@ include flow/synth.mk
 BANK ?= build/bank
 BANK_THREADS ?= 8
 export BANK_BUILD = $(BANK)
+export BANK_THREADS
 OPENROAD = openroad -no_splash -exit -threads $(BANK_THREADS)
 BANK_SCRIPTS = flow/bank/setup.tcl flow/platform_vias.tcl flow/rc/pool_bank.tcl $(wildcard flow/cells/*.txt) $(PLATFORM_COPY)/config.mk
 
@@ -29,7 +30,7 @@ $(BANK)/5_place.odb: $(BANK)/4_scan.odb flow/bank/place.tcl constraints/pool_ban
 $(BANK)/5_place.rpt: $(BANK)/5_place.odb flow/bank/reports.tcl
 	STAGE=5_place $(OPENROAD) -log $(BANK)/5_place.reports.log flow/bank/reports.tcl
 
-$(BANK)/6_cts.odb: $(BANK)/5_place.odb flow/bank/cts.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
+$(BANK)/6_cts.odb: $(BANK)/5_place.odb flow/bank/cts.tcl flow/bank/gate_taps.tcl flow/clock_leaves.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)
 	$(OPENROAD) -log $(BANK)/6_cts.log flow/bank/cts.tcl
 
 $(BANK)/7_grt.odb: $(BANK)/6_cts.odb flow/bank/grt.tcl constraints/pool_bank.func.sdc $(BANK_SCRIPTS)

@@ -115,6 +115,8 @@ bank_place_v,pool_bank,place,-30.5,-8753.3,-7.4,,,7393.4
 bank_cts_v,pool_bank,cts,-30.1,-1586.4,8.5,,,8268.4
 bank_grt_v,pool_bank,grt,-79.3,-47725.4,0.0,0,,8297.5
 bank_route_v,pool_bank,route,-93.3,,,,8,
+bank_tree_d,pool_bank,cts,-23.4,-423.4,8.6,,,8280.4
+bank_tree_d,pool_bank,grt,-77.4,-29515.0,-2.7,0,,8308.8
 bank_place_w,pool_bank,place,-60.8,-20139.1,-7.4,,,7437.1
 bank_cts_w,pool_bank,cts,-63.4,-93886.3,7.4,,,8431.1
 bank_grt_w,pool_bank,grt,-100.0,-56025.1,-9.0,0,,8509.0

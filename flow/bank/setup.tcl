@@ -1,7 +1,7 @@
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform/asap7"}]
 set build [expr {[info exists ::env(BANK_BUILD)] ? $::env(BANK_BUILD) : "build/bank"}]
 set sdc_func [expr {[info exists ::env(BANK_SDC)] ? $::env(BANK_SDC) : "constraints/pool_bank.func.sdc"}]
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(BANK_THREADS)] ? $::env(BANK_THREADS) : 8}]
 
 set vts {L R SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
