@@ -124,4 +124,6 @@ top_place_v,pool,place,124.0,0.0,28.2,,,6046.3
 top_cts_v,pool,cts,-9.0,-16.9,-18.7,,,7083.6
 top_grt_v,pool,grt,-60.8,-1780.7,-57.2,0,,7140.1
 top_route_v,pool,route,-77.7,-4414.1,-59.4,,15,7140.1
+top_cts_w,pool,cts,-29.4,-49.2,-7.8,,,7267.4
+top_grt_w,pool,grt,-128.8,-14410.4,-80.9,0,,7328.5
 top_signoff_v,pool,signoff,-77.7,-4419.0,-44.8,,3,7140.1
