@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
 
-**The design is not signed off.** The bank of record is bank_eco_u, rebuilt this pass from a clean checkout with the fitted wire figures (flow of commit `005081c`, runs/bank_eco_u.rst). Its sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS, and meets hold. Its ECO does not converge: each round repairs the extracted route to +5.4 ps, and the bank routed again read -93.9 ps after the first round and -36.1 ps after the second. The gap between global route and extraction is the router's pin-access vias, which global route does not hold; with a fitted via factor the estimate of the bank of record lies within 5% of extraction on all 1,000 worst paths (runs/rc_fit_v.rst), and a bank built with it reads -79.3 ps at global route (runs/bank_grt_v.rst). The last top sign-off run is top_signoff_h (flow of commit `07ee1d0`, on the views of bank_eco_o2), which fails on slack, clocks, electrical, IR drop, levels and the copy goal; its build folder is gone with the machine it ran on. The top was built through global route on trial views of that bank (runs/top_trial_p.rst), which led to the bank-output taps on `rd_req_ready`. The bench now makes the copy workload as defined (`copy_clean`), and the frozen RTL meets 500 fills per kcycle on it (runs/copy_clean.rst). What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_eco_u (flow of commit `005081c`, runs/bank_eco_u.rst), whose sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS and meets hold. The top of record is top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views), whose sign-off run top_signoff_v passes IR drop, LVS and DRC and misses setup by 77.7 ps, hold by 44.8 ps at FF and slew on an unbuffered scan-enable net. Flat timing of the pair fails (flat_v). This pass found and fixed three faults in the flow that no routed run has used yet: the placement session's repair skipped the top's scan_en net, the bank's views did not limit the edge at their inputs, and the fitted via factor leaked into extraction through the database. Figures in this file come from the runs named beside them, recorded up to commit `91f6f9a`. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -61,16 +61,19 @@ Closed:
 - Full RTL of both levels at full size, frozen at `62fdabe`. The frozen RTL meets every throughput target of the specification on the workloads as defined (copy_clean).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
 - Bank (bank_signoff_u, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop and power; slack, port-register skew, slew on 4 pins and the runs of `copy` and `spill_wait` are open. The earlier bank_signoff_p2 passed 25, slew included.
-- Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers.
+- Top (top_signoff_v, on top_route_v): 15 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, equivalence, crossings, power and static IR drop (1.18% on VDD, 0.80% on VSS against 2%). Scan shift through all 40 chains and SLVT share (7.8%) pass on it.
+- Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers, the fanout of the top's test inputs.
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u), and the routed bank misses setup by about 90 ps before its ECO. An ECO that routes only its changed nets stopped on a scan-enable pin without an access point (DRT-1231). Global route now sees the loss (-79.3 ps, bank_grt_v), and its worst class pays 170 ps of clock skew into the register files, whose tree was balanced on placement estimates.
-- Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u) and the worst setup class from `u_control.s2_bypass` into the data register files, which the tree clocks about 61 ps early (bank_classes_p2, bank_cts_u).
-- Top: setup, hold, clock-pin slew, port skew and electrical (top_signoff_h). On trial views the top's spine and group matching hold at the tree stage, and global route misses by 94 ps on the `rd_req_ready` outputs, now tapped (top_grt_pa, top_place_pc), and by 72 ps on `nl_req_ready` into the arbiter, whose registers are clocked 160 ps before the mean arrival that the port budget counts from. With the taps, global route reads -75.0 ps at the centre's registers and -107.9 ps of hold (top_grt_pc).
-- The top is routed on the views of the bank of record with the new grid, spine and taps (top_route_v, 15 markers): setup -77.7 ps in the arbiter's skid select, hold -59.4 ps at the straight operand inputs. Its sign-off run, flat timing, IR drop and electrical checks have not been run on it.
+- Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u). A bank built and routed with the fitted via factor reads -79.3 ps at global route and -93.3 ps extracted, before any ECO (bank_grt_v, rc_bank_v). An ECO that repairs on global-route estimates of its own changed nets converges to +0.2 ps on that view, and unwiring the nets whose wires miss their pin's access window got its route past DRT-1231, but the converged repair has not been routed (bank_eco_y, side branch eco_inc).
+- Bank clock tree. The register files are tapped on the clock-gate tree and clocked about 80 ps ahead of the registers at global route, and 6 delay buffers hold the register tree back to the gates' tree. A trial that split slow leaves and limited the gates a tap takes read -77.4 ps at global route with hold at -2.7 ps and port skew at 93.0 ps (bank_tree_d, side branch bank_tree); it is not in the flow.
+- Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u).
+- Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
+- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input, which no routed top has used yet.
+- RC correlation: 58 of 1,000 paths beyond 5% on bank_v, the first bank built with the via factor (rc_bank_v). Extraction had read the factor from the database's technology, since set_layer_rc -via writes it there; the platform's vias are now restored before every extraction and final database.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
-- Stage margins of both levels (the top's derivation is written and not yet run) and the RC correlation target.
+- Stage margins of both levels (the top's derivation is written and not yet run).
 
 Repository
 ----------
