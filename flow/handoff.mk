@@ -110,6 +110,13 @@ tables:
 	python3 scripts/stage_margins.py derive --signoff $(RC)/slacks_route.csv \
 	  --stage place=$(RC)/slacks_place.csv --stage cts=$(RC)/slacks_cts.csv --stage grt=$(RC)/slacks_grt.csv \
 	  > $(TABLES)/margins_derived.txt || { cat $(TABLES)/margins_derived.txt; exit 1; }
+	-python3 scripts/stage_margins.py check --margins flow/margins.txt --level pool --logs $(TOP_BUILD) \
+	  > $(TABLES)/margins_check_top.txt
+	python3 scripts/stage_margins.py derive --signoff $(RC_TOP_MARGINS)/slacks_route.csv \
+	  --stage place=$(RC_TOP_MARGINS)/slacks_place.csv --stage cts=$(RC_TOP_MARGINS)/slacks_cts.csv \
+	  --stage grt=$(RC_TOP_MARGINS)/slacks_grt.csv \
+	  > $(TABLES)/margins_derived_top.txt || { cat $(TABLES)/margins_derived_top.txt; exit 1; }
 	python3 scripts/tables.py $(TABLES_RUN) --rc $(RC) --rc-top $(RC_TOP) --platform $(PLATFORM_COPY) \
 	  --margins flow/margins.txt --margins-check $(TABLES)/margins_check.txt \
-	  --margins-derived $(TABLES)/margins_derived.txt $(if $(TABLES_NOTE),--note "$(TABLES_NOTE)") --output doc/physical.rst
+	  --margins-derived $(TABLES)/margins_derived.txt --margins-check-top $(TABLES)/margins_check_top.txt \
+	  --margins-derived-top $(TABLES)/margins_derived_top.txt $(if $(TABLES_NOTE),--note "$(TABLES_NOTE)") --output doc/physical.rst
