@@ -126,4 +126,7 @@ top_grt_v,pool,grt,-60.8,-1780.7,-57.2,0,,7140.1
 top_route_v,pool,route,-77.7,-4414.1,-59.4,,15,7140.1
 top_cts_w,pool,cts,-29.4,-49.2,-7.8,,,7267.4
 top_grt_w,pool,grt,-128.8,-14410.4,-80.9,0,,7328.5
+top_cts_x,pool,cts,-16.8,-54.0,-21.6,,,7404.7
+top_grt_x,pool,grt,-160.3,-11031.4,-80.6,0,,7460.0
+top_audit_v,pool,signoff,,,,,,
 top_signoff_v,pool,signoff,-77.7,-4419.0,-44.8,,3,7140.1

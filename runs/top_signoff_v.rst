@@ -23,7 +23,7 @@ We ran the whole sign-off once on top_route_v (``signoff run signoff/pool.toml -
      - the same unbuffered scan_en net
    * - sdc, exceptions, clocks, constrained
      - error: the timing audit had not ended after 60 minutes
-     - not known; run again with patience = 6 (top_audit_v)
+     - the audit alone took 99 minutes beside other runs; run again with patience = 6 (top_audit_v, below)
    * - bench, gatesim, coverage, mutants, goals
      - the copy and spill_wait runs fail as listed in the pending file
      - the replay rule, as before
@@ -47,6 +47,15 @@ Hold between taps
 -----------------
 
 The worst hold runs from ``u_response.fill_data[208]`` (centre tap) into ``g_bank[3].u_station.beyond_fill_data[208]`` (bank 3's tap) through one inverter: 35.7 ps of data against clocks that arrive 45 ps apart at FF after group matching. The straight operand inputs, which the flow's own report had as the worst (-59.4 ps), are not among the ten worst hold paths that the sign-off reports, and we did not look into the difference.
+
+Timing audit alone (top_audit_v)
+--------------------------------
+
+``signoff run signoff/pool.toml --only sdc,exceptions,clocks,constrained -j 4`` with patience 6 finished after 99 minutes. sdc, exceptions and constrained pass. Port-register skew passes. Clock-pin slew misses at TT on 20 of 10,233 pins:
+
+.. code-block:: text
+
+   fail slew/func/TT: 168.19 ps (at most 60), g_bank[4].u_station.beyond_fill_data[255]$_DFF_P_/CLK; 20 of 10233 pins over
 
 Not done
 --------

@@ -19,8 +19,8 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | shader clock at SS, bank | 943 ps, setup met | WNS -36.1 ps on 938 of 37,752 endpoints after two ECO rounds, with the fitted wire figures (flow `005081c`); -89.0 ps routed before the ECO, -93.9 ps after its first round; -37.9 ps in bank_signoff_p2 | bank_signoff_u, bank_eco_u |
 | shader clock at SS, top | 943 ps, setup met | WNS -77.7 ps on 174 endpoints, on the views of bank_eco_u (flow `e88eb4d`); flat timing with the routed banks -280.8 ps, on a bank input edge that the views did not limit | top_signoff_v, flat_v |
 | hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints, both modes (-92.2 and -77.3 ps in top_signoff_h) | bank_signoff_u, top_signoff_v |
-| clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 261.0 ps on 74 pins | bank_signoff_p2, top_signoff_h |
-| port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top 88.8 ps on 1 of 650 | bank_signoff_u, top_signoff_h |
+| clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 168.2 ps on 20 of 10,233 pins (261.0 ps on 74 in top_signoff_h) | bank_signoff_p2, top_audit_v |
+| port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top met (88.8 ps on 1 of 650 in top_signoff_h) | bank_signoff_u, top_audit_v |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
@@ -70,7 +70,7 @@ Open (each miss stands in signoff/pending):
 - Bank clock tree. The register files are tapped on the clock-gate tree and clocked about 80 ps ahead of the registers at global route, and 6 delay buffers hold the register tree back to the gates' tree. A trial that split slow leaves and limited the gates a tap takes read -77.4 ps at global route with hold at -2.7 ps and port skew at 93.0 ps (bank_tree_d, side branch bank_tree); it is not in the flow.
 - Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u).
 - Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
-- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input, which no routed top has used yet.
+- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); those nets must be kept from repair, which the flow does not do yet, so the top's flow of this commit builds a worse top than the top of record.
 - RC correlation: 58 of 1,000 paths beyond 5% on bank_v, the first bank built with the via factor (rc_bank_v). Extraction had read the factor from the database's technology, since set_layer_rc -via writes it there; the platform's vias are now restored before every extraction and final database.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
 - Stage margins of both levels (the top's derivation is written and not yet run).
