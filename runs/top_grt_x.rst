@@ -36,3 +36,8 @@ Global route is worse, and the worst endpoints are now operand inputs such as ``
    g_bank[5].u_bank/wr_req_mask[1]                 282.9    93.7   683.2
 
 The straight operand nets must therefore be kept from repair, as the hold repair already keeps them (4,944 inputs), and the edge at their bank pins comes from the port's driver in the constraints. Whether that edge meets 60 ps at every operand pin was not checked. The worst path of the functional hold at global route (-80.6 ps) was not read. The run is not the top of record.
+
+Straight nets kept from repair (top_grt_y)
+------------------------------------------
+
+The placement, tree and global-route repairs now set the nets that run from an input port to bank pins alone as dont_touch around repair_design (straight_input_nets in flow/top/setup.tcl). Run from the same placement, the tree stage's repair found 1,652 slew violations instead of 1,700 and inserted 2,306 buffers. The tree stage reads the same -16.8 ps setup and -21.6 ps hold. The operand pins whose edge from the port's driver exceeds 60 ps stay over the views' limit, and the sign-off will list them. Their count was not taken.

@@ -18,7 +18,10 @@ set block [ord::get_db_block]
 # known, so the stage checks the fanout of both test inputs.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+set straight_nets [straight_input_nets]
+set_dont_touch $straight_nets
 repair_design
+unset_dont_touch $straight_nets
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 source flow/top/test_fanout.tcl
 detailed_placement

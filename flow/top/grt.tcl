@@ -30,7 +30,10 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7
 # into an incremental global route for every repeater, and the stage had not left the
 # repair after 40 minutes (top_grt_t, first try).
 unset_case_analysis [get_ports test_mode]
+set straight_nets [straight_input_nets]
+set_dont_touch $straight_nets
 repair_design
+unset_dont_touch $straight_nets
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_gate_cloning
 estimate_parasitics -placement

@@ -88,7 +88,10 @@ puts "place: $port_buffers ports buffered"
 # modes hold them constant.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+set straight_nets [straight_input_nets]
+set_dont_touch $straight_nets
 repair_design
+unset_dont_touch $straight_nets
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring

@@ -54,3 +54,22 @@ proc report_stage {stage} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}] $area]
 }
+
+# STRAIGHT OPERAND NETS
+# Nets from an input port to bank pins alone. Each port stands 1.08 um above its bank pin,
+# and a repair buffer on such a net can only legalize into the band: with the views' 60 ps
+# input limit, repair_design buffered them and global route fell to -160.3 ps (top_grt_x).
+# Repairs leave them alone, and their edge comes from the port's driver.
+proc straight_input_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    set outside [lmap iterm $iterms { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : 1} }]
+    if {[llength $iterms] && ![llength $outside]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
+}
