@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
 
-**The design is not signed off.** The bank of record is bank_eco_u (flow of commit `005081c`, runs/bank_eco_u.rst), whose sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS and meets hold. The top of record is top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views), whose sign-off run top_signoff_v passes IR drop, LVS and DRC and misses setup by 77.7 ps, hold by 44.8 ps at FF and slew on an unbuffered scan-enable net. Flat timing of the pair fails (flat_v). This pass found and fixed three faults in the flow that no routed run has used yet: the placement session's repair skipped the top's scan_en net, the bank's views did not limit the edge at their inputs, and the fitted via factor leaked into extraction through the database. Figures in this file come from the runs named beside them, recorded up to commit `91f6f9a`. What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_eco_u (flow of commit `005081c`, runs/bank_eco_u.rst), whose sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS and meets hold. The top of record is top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views), whose sign-off run top_signoff_v passes IR drop, LVS and DRC and misses setup by 77.7 ps, hold by 44.8 ps at FF and slew on an unbuffered scan-enable net. Flat timing of the pair fails (flat_v). This pass found and fixed three faults in the flow that no routed run has used yet: the placement session's repair skipped the top's scan_en net, the bank's views did not limit the edge at their inputs, and the fitted via factor leaked into extraction through the database. Figures in this file come from the runs named beside them, recorded up to commit `06986e6`. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -34,7 +34,7 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | power at TT | none | bank 112.9 mW; pool 907.7 mW with its eight banks | bank_signoff_p2, top_signoff_h |
 | coverage | 90% of lines and branches | not measured since the `copy` and `spill_wait` runs fail (the tool reads coverage only from a passing bench); 100% of both at both levels before | top_signoff_h |
 | mutants caught | 26 of 30 and 14 of 20 at each level | not run, for the same reason; all bars met before | top_signoff_h |
-| stage margins | written margins | bank margins derived again on bank_eco_u (setup 130, 80 and 45 ps at placement, tree and global route; hold 35 and 50 ps); its own stages miss all five, with the routed slack inside each; top not derived | bank_eco_u |
+| stage margins | written margins | bank from bank_eco_u (setup 130, 80 and 45 ps at placement, tree and global route; hold 35 and 50 ps), missed by its own stages; top from top_route_v (setup 415, 250 and 65 ps; hold 75 and 15 ps), missed by its own stages, and only the global-route margin is usable | bank_eco_u, top_margins_v |
 | RC correlation | within 5% on the 1,000 worst paths | bank_v, built and routed with the table: 58 of 1,000 beyond 5% (mean -3.07%, largest -7.47%); 0 of 1,000 on bank_eco_u, where the factor was fitted | rc_bank_v, rc_fit_v |
 
 How to build and test
@@ -70,10 +70,10 @@ Open (each miss stands in signoff/pending):
 - Bank clock tree. The register files are tapped on the clock-gate tree and clocked about 80 ps ahead of the registers at global route, and 6 delay buffers hold the register tree back to the gates' tree. A trial that split slow leaves and limited the gates a tap takes read -77.4 ps at global route with hold at -2.7 ps and port skew at 93.0 ps (bank_tree_d, side branch bank_tree); it is not in the flow.
 - Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u).
 - Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
-- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); those nets must be kept from repair, which the flow does not do yet, so the top's flow of this commit builds a worse top than the top of record.
+- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, which was tried through the tree stage only (top_grt_y), so the top's flow has not yet been shown to build a top as good as the top of record.
 - RC correlation: 58 of 1,000 paths beyond 5% on bank_v, the first bank built with the via factor (rc_bank_v). Extraction had read the factor from the database's technology, since set_layer_rc -via writes it there; the platform's vias are now restored before every extraction and final database.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
-- Stage margins of both levels (the top's derivation is written and not yet run).
+- Stage margins of both levels: both are derived and both levels miss them (bank_eco_u, top_margins_v).
 
 Repository
 ----------
