@@ -129,5 +129,6 @@ top_grt_w,pool,grt,-128.8,-14410.4,-80.9,0,,7328.5
 top_cts_x,pool,cts,-16.8,-54.0,-21.6,,,7404.7
 top_grt_x,pool,grt,-160.3,-11031.4,-80.6,0,,7460.0
 top_cts_y,pool,cts,-16.8,-54.0,-21.6,,,7400.1
+top_grt_y,pool,grt,-109.8,-6618.3,-87.8,0,,7446.3
 top_audit_v,pool,signoff,,,,,,
 top_signoff_v,pool,signoff,-77.7,-4419.0,-44.8,,3,7140.1

@@ -41,3 +41,5 @@ Straight nets kept from repair (top_grt_y)
 ------------------------------------------
 
 The placement, tree and global-route repairs now set the nets that run from an input port to bank pins alone as dont_touch around repair_design (straight_input_nets in flow/top/setup.tcl). Run from the same placement, the tree stage's repair found 1,652 slew violations instead of 1,700 and inserted 2,306 buffers. The tree stage reads the same -16.8 ps setup and -21.6 ps hold. The operand pins whose edge from the port's driver exceeds 60 ps stay over the views' limit, and the sign-off will list them. Their count was not taken.
+
+Its global route reads -160.6 ps before repair and -109.8 ps after it (TNS -6,618.3 ps), with hold at -87.8 ps and no overflow. top_grt_x had read -160.3 ps, and top_route_v -60.8 ps. The operand inputs are gone from the worst endpoints. The worst are now the arbiter's next-level registers (``u_arbiter.nl_req_drop`` at -109.8 ps, ``nl_req_valid``, ``skid_valid``) and ``u_response.fill_data``, and the worst hold is ``g_bank[0].u_station.u_slice.out_data[208]`` (-87.8 ps). Part of the loss against top_route_v comes from the fitted vias in the top's table, which make every estimate slower, and part from the 2,306 buffers of the tree stage. The paths were not read further.

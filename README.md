@@ -70,7 +70,7 @@ Open (each miss stands in signoff/pending):
 - Bank clock tree. The register files are tapped on the clock-gate tree and clocked about 80 ps ahead of the registers at global route, and 6 delay buffers hold the register tree back to the gates' tree. A trial that split slow leaves and limited the gates a tap takes read -77.4 ps at global route with hold at -2.7 ps and port skew at 93.0 ps (bank_tree_d, side branch bank_tree); it is not in the flow.
 - Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u).
 - Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
-- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, which was tried through the tree stage only (top_grt_y), so the top's flow has not yet been shown to build a top as good as the top of record.
+- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
 - RC correlation: 58 of 1,000 paths beyond 5% on bank_v, the first bank built with the via factor (rc_bank_v). Extraction had read the factor from the database's technology, since set_layer_rc -via writes it there; the platform's vias are now restored before every extraction and final database.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
 - Stage margins of both levels: both are derived and both levels miss them (bank_eco_u, top_margins_v).
