@@ -132,3 +132,15 @@ top_cts_y,pool,cts,-16.8,-54.0,-21.6,,,7400.1
 top_grt_y,pool,grt,-109.8,-6618.3,-87.8,0,,7446.3
 top_audit_v,pool,signoff,,,,,,
 top_signoff_v,pool,signoff,-77.7,-4419.0,-44.8,,3,7140.1
+bank_place_z,pool_bank,place,-30.5,-8753.3,-7.4,,,7393.4
+bank_cts_z0,pool_bank,cts,-30.1,-1534.2,7.3,,,8271.8
+bank_grt_z20,pool_bank,grt,-119.4,-103808.0,-1.2,,,8313.9
+bank_grt_zA,pool_bank,grt,-55.0,-11904.3,-1.2,,,8317.7
+bank_grt_zB,pool_bank,grt,-59.0,-23211.4,-1.2,,,8327.5
+bank_d0,pool_bank,cts,-20.9,-87.4,5.3,,,8295.7
+bank_d0,pool_bank,grt,-33.4,-10942.1,-27.7,,,8348.7
+bank_dm30,pool_bank,cts,-25.6,-3201.3,7.9,,,8298.3
+bank_d0p,pool_bank,cts,-7.6,-23.8,5.3,,,8296.7
+bank_d0p,pool_bank,grt,-47.9,-20195.5,-33.1,,,8363.4
+bank_dt,pool_bank,cts,-23.2,-213.5,6.6,,,8319.1
+bank_dt,pool_bank,grt,-38.5,-2449.3,-14.4,,,8365.9

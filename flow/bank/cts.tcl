@@ -41,18 +41,26 @@ set register_fast [mean_arrival $register_clocks min]
 puts [format "cts: register clock arrival %.1f ps slow, %.1f ps fast" $register_slow $register_fast]
 
 # MACRO TAPS
-# Each register file clock pin loads 25 fF, and a net across the bank on M5 costs over
-# 100 ps, so every macro gets a BUFx12 of its own beside its pins, fed from the nearest
-# net of the ungated register tree that arrives early enough. The macros are then clocked
-# about 50 ps ahead of the registers at the slow corner and 20 ps at the fast one, which
-# covers most of their 50 ps input hold without hold buffers.
-set macro_advance 50.0
+# Each register file gets a BUFx12 of its own, fed from the net of the ungated register
+# tree that lies nearest among those arriving at the file's target. The buffer stands at
+# that net's driver and drives the long wire to the file's clock pins, so the tree's net
+# carries only a short stub: with the buffer beside the file, its wire hung on the tree
+# net slowed every register below that net and broke hold between them at global route.
+# The target is set per kind of file from the paths on both sides of it, read at global
+# route (runs/bank_grt_z.rst):
+# - the tag files stay about 50 ps ahead of the registers at the slow corner, which covers
+#   most of their 50 ps input hold; their read data into the hit compare and their address
+#   paths were about equally tight (-10.5 and -5.1 ps at worst);
+# - the data files are clocked at the register mean: their read address comes through the
+#   tag compare and the hit-way select and missed by up to 95.7 ps while they were 50 ps
+#   ahead, and their read data had at least 326 ps to spare.
+# Their input hold is then repaired with delay cells.
+set macro_advance [dict create fakeregfile_32x46 50.0 fakeregfile_128x64 0.0]
 set leaf_delay 50.0                ;# the BUFx12 and its wire, as measured
-set target [expr {$register_slow - $macro_advance - $leaf_delay}]
 
 # Nets of the ungated tree, by following buffers down from clk and stopping at the
 # clock gates
-set taps {}
+set tree_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -60,10 +68,8 @@ while {[llength $pending]} {
   set source [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
   if {$source ne ""} {
     set arrival [get_property $source arrival_max_rise]
-    if {$arrival <= $target && $arrival >= $target - 40.0} {
-      set box [[$block findITerm [get_full_name $source]] getBBox]
-      lappend taps [list $net [$box xMin] [$box yMin]]
-    }
+    set box [[$block findITerm [get_full_name $source]] getBBox]
+    lappend tree_nets [list $net [$box xMin] [$box yMin] $arrival]
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -71,9 +77,6 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm Y] getNet]
     }
   }
-}
-if {![llength $taps]} {
-  error "cts: no net of the register tree arrives between [expr {$target - 40.0}] and $target ps"
 }
 
 foreach macro [macro_insts] {
@@ -90,21 +93,30 @@ foreach macro [macro_insts] {
   }
   set pin_x [expr {$pin_x / [llength $pins]}]
   set pin_y [expr {$pin_y / [llength $pins]}]
+  set target [expr {$register_slow - [dict get $macro_advance [[$macro getMaster] getName]] - $leaf_delay}]
   set nearest ""
   set nearest_distance 0
-  foreach tap $taps {
-    lassign $tap net x y
+  foreach tap $tree_nets {
+    lassign $tap net x y arrival
+    if {$arrival > $target || $arrival < $target - 40.0} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $net
       set nearest_distance $distance
+      set nearest_x $x
+      set nearest_y $y
     }
+  }
+  if {$nearest eq ""} {
+    error "cts: no net of the register tree arrives between [expr {$target - 40.0}] and $target ps for [$macro getName]"
   }
   set index [lsearch [macro_insts] $macro]
   set leaf_net [odb::dbNet_create $block macro_clk_$index]
   $leaf_net setSigType CLOCK
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clk_buffer_$index]
-  $leaf setLocation $pin_x $pin_y
+  $leaf setLocation $nearest_x $nearest_y
   $leaf setPlacementStatus PLACED
   [$leaf findITerm A] connect $nearest
   [$leaf findITerm Y] connect $leaf_net

@@ -29,8 +29,13 @@ estimate_parasitics -global_routing
 report_stage "grt before repair"
 
 # REPAIR
+# Setup repair works on the worst endpoint for up to 200 passes, then swaps threshold
+# voltages on the rest. With 20 passes the installed OpenROAD (26Q2) left -119.4 ps
+# (TNS -103.8 ns), its passes having gained 12 ps on the worst path; with 200 it reads -55.0 ps
+# (TNS -11.9 ns) in 14 minutes at 4 threads. Repairing every endpoint for 20 passes each
+# read -59.0 ps (TNS -23.2 ns) and took longer (runs/bank_grt_z.rst).
 repair_design
-repair_timing -setup -repair_tns 0 -max_passes 20 -skip_gate_cloning -skip_last_gasp
+repair_timing -setup -repair_tns 0 -max_passes 200 -skip_gate_cloning -skip_last_gasp
 repair_hold -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
