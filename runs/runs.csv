@@ -144,3 +144,8 @@ bank_d0p,pool_bank,cts,-7.6,-23.8,5.3,,,8296.7
 bank_d0p,pool_bank,grt,-47.9,-20195.5,-33.1,,,8363.4
 bank_dt,pool_bank,cts,-23.2,-213.5,6.6,,,8319.1
 bank_dt,pool_bank,grt,-38.5,-2449.3,-14.4,,,8365.9
+bank_cts_z,pool_bank,cts,-23.2,-213.5,6.6,,,8319.1
+bank_grt_z,pool_bank,grt,-38.5,-2449.3,-14.4,0,,8365.9
+bank_route_z,pool_bank,route,-49.2,-3226.8,-5.8,,5,8365.9
+bank_eco_z1,pool_bank,eco,-24.1,-515.1,2.7,,0,8385.0
+bank_eco_z,pool_bank,eco,-24.6,-1965.6,1.2,,0,8386.8
