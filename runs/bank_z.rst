@@ -36,3 +36,35 @@ Setup WNS / TNS / hold WNS at SS, in ps, each from the stage's own closing repor
 The final stage reads the second round's database and extracts it again (-24.6 / -1,965.6 / +1.2). The whole chain from the tree stage to the views took 2 h 10 min at 8 threads, beside other runs; each ECO round is a full reroute of about 37 minutes at a peak of 21.8 GB.
 
 The gap from global route to the extracted route is 10.7 ps, where bank_v (the first bank with the via factor) had 14.0 ps and bank_u 57.9 ps.
+
+Sign-off (bank_signoff_z)
+-------------------------
+
+``signoff run signoff/pool_bank.toml -j 6 --out build/signoff/pool_bank_z --record`` on the final database, GDS and views, beside the top's flow and the correlation below; 24 minutes. It ends ``SIGNOFF FAIL pool_bank (not signed off): 21 passed; failed: electrical; open: bench, coverage, mutants, gatesim, slack, clocks``. Its figures are in runs/signoff.csv.
+
+- electrical: every limit is met at every corner. It fails only because the pending row pool_bank:electrical has nothing left under it, and the row is now removed (bank_signoff_u had 4 pins over 320 ps at SS).
+- slack: setup -24.6 ps at SS on 215 of 37,752 endpoints, from ``u_control.s2_bypass`` into ``u_data.s3_data[300]``. Hold is met in both modes at every corner (+2.3 ps at worst).
+- clocks: port-register skew is 72.7 ps at SS against 47.2 on 480 of 12,043 port registers (``u_lanes.g_line[79].stored[3]`` at 466.7 ps against a mean of 394.0 ps), 68.2 ps at TT and 67.4 ps at FF. bank_signoff_u had 53.2 ps on 28. Clock-pin slew and the other clock items pass.
+- bench, coverage, mutants and gatesim: the ``copy`` and ``spill_wait`` runs fail as before, on the frozen RTL.
+- LVS, DRC, routing, IR drop (static), power (113.1 mW at TT), equivalence, crossings, macros, SDC, exceptions and constrained pass.
+
+RC correlation (rc_bank_z)
+--------------------------
+
+``make rc-correlation RC=build/rc_z RC_RUN=bank_z RC_THREADS=4`` extracts the final database with OpenRCX and times the 1,000 worst paths at SS on the extraction and on global-route estimates with the committed table:
+
+.. code-block:: text
+
+   worst setup slack -24.6 ps extracted, -27.1 ps global route
+   paths 1000, 265 of them timed through the extracted pins
+   delay error (global route - extracted) / extracted: mean -1.33%, deviation 1.25%, largest +5.71%
+   paths beyond 5%: 3
+   FAIL 3 of 1000 paths differ by more than 5% between global route and extraction
+
+The three paths beyond 5% run from ``scan_en`` into scan-enable pins (+5.5 to +5.7%). On bank_v, 58 paths were beyond 5%, all from ``s2_bypass`` into ``s3_data``; none of that class is beyond 5% here. The target (none beyond 5%) is missed by 3 paths.
+
+What was not done
+-----------------
+
+- The stage margins were not derived again on bank_z.
+- The port-register skew was not traced in bank_z.

@@ -149,3 +149,4 @@ bank_grt_z,pool_bank,grt,-38.5,-2449.3,-14.4,0,,8365.9
 bank_route_z,pool_bank,route,-49.2,-3226.8,-5.8,,5,8365.9
 bank_eco_z1,pool_bank,eco,-24.1,-515.1,2.7,,0,8385.0
 bank_eco_z,pool_bank,eco,-24.6,-1965.6,1.2,,0,8386.8
+bank_signoff_z,pool_bank,signoff,-24.6,-1966.0,2.3,,0,8386.8
