@@ -681,7 +681,7 @@ Stage margins
 
 Each level has a written setup margin for placement, clock tree and global route, and a hold margin from the clock tree on. A stage passes when its worst slack is at least its margin. The margins are set from a routed run of the level. For the 1,000 worst endpoints we take each endpoint's slack at the end of the stage minus its extracted slack at sign-off, at SS for setup and at FF for hold. The margin is the largest loss, rounded up to 5 ps. The signed-off run must meet every margin, and its routed slack must land inside the margin of each earlier stage.
 
-The bank's margins are set from bank_eco_u, the first bank whose stages estimate with the fitted wire figures (``make stage-margins-derive``): 130 ps of setup at placement, 80 ps at the clock tree and 45 ps at global route, and 35 and 50 ps of hold at the tree and global route. The mean losses are far smaller (24, 52 and 9 ps of setup), so a few paths set each margin. That run misses the setup margins of its own stages, which were built to none. Before, from bank_eco_p2 with the platform's figures, they were 185, 105 and 20 ps of setup and 70 and 10 ps of hold. The top's margins are set from top_route_v (``make stage-margins-derive-top``, top_margins_v): 415 ps of setup at placement, 250 ps at the clock tree and 65 ps at global route, and 75 and 15 ps of hold at the tree and global route. The top's placement is timed with ideal clocks and its tree stage then sets every register's clock, so the placement and tree margins cannot be met by any placement; the global-route margin, with a mean loss of 2.2 ps, is the one that guides the top. ``make stage-margins`` checks both levels. Both levels get theirs again from a routed run whose stages estimate with the fitted wires below and whose estimates correlate with extraction (see RC correlation).
+The bank's margins are set from bank_z, the first bank built and routed with the fitted wire figures and the via factor in every estimate, whose global route correlates with extraction within 5% on all but 3 of the 1,000 worst paths (``make stage-margins-derive``, runs/bank_z.rst): 140 ps of setup at placement, 75 ps at the clock tree and 25 ps at global route, and 25 and 15 ps of hold at the tree and global route. The mean losses are small (-2.8, 22.7 and 1.1 ps of setup), so a few paths set each margin, and bank_z's routed slack after its ECO (-24.6 ps) is better than that of every stage but placement. bank_z misses the margins of its own stages, which were built to none. Before, from bank_eco_u, they were 130, 80 and 45 ps of setup and 35 and 50 ps of hold, and from bank_eco_p2 with the platform's figures 185, 105 and 20 ps and 70 and 10 ps. The top's margins are set from top_route_v (``make stage-margins-derive-top``, top_margins_v): 415 ps of setup at placement, 250 ps at the clock tree and 65 ps at global route, and 75 and 15 ps of hold at the tree and global route. The top's placement is timed with ideal clocks and its tree stage then sets every register's clock, so the placement and tree margins cannot be met by any placement; the global-route margin, with a mean loss of 2.2 ps, is the one that guides the top. ``make stage-margins`` checks both levels. Both levels get theirs again from a routed run whose stages estimate with the fitted wires below and whose estimates correlate with extraction (see RC correlation).
 
 RC correlation
 --------------

@@ -63,8 +63,24 @@ RC correlation (rc_bank_z)
 
 The three paths beyond 5% run from ``scan_en`` into scan-enable pins (+5.5 to +5.7%). On bank_v, 58 paths were beyond 5%, all from ``s2_bypass`` into ``s3_data``; none of that class is beyond 5% here. The target (none beyond 5%) is missed by 3 paths.
 
+Stage margins
+-------------
+
+``make stage-margins-derive RC=build/rc_z RC_THREADS=4`` times the 1,000 worst endpoints of the extracted final database at each earlier stage's database with the committed table:
+
+.. code-block:: text
+
+   stage   check  endpoints  missing  largest loss  mean loss  margin
+   place   setup       1000        0        +138.7       -2.8     140
+   place   hold        1000     1000             -          -       -
+   cts     setup       1000        0         +71.7      +22.7      75
+   cts     hold        1000        0         +21.4       +1.2      25
+   grt     setup       1000        0         +20.0       +1.1      25
+   grt     hold        1000        0         +11.7       -0.8      15
+
+These are now the bank's margins in flow/margins.txt (they were 130, 80 and 45 ps of setup and 35 and 50 ps of hold, from bank_eco_u). ``make stage-margins`` on bank_z fails all five, since its stages were built to none: place -30.5 against 140, tree -23.2 against 75 and +6.6 against 25 of hold, global route -38.5 against 25 and -14.4 against 15 of hold.
+
 What was not done
 -----------------
 
-- The stage margins were not derived again on bank_z.
 - The port-register skew was not traced in bank_z.

@@ -5,9 +5,9 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed top on the bank of record, 15 router markers, run top_route_v (flow of commit `e88eb4d`)](runs/top_route_v.png)
 
-![Routed bank of record after its two ECO rounds, no router marker, run bank_eco_u](runs/bank_eco_u.png)
+![Routed bank of record after its two ECO rounds, no router marker, run bank_z (flow of commit `4101034`)](runs/bank_z.png)
 
-**The design is not signed off.** The bank of record is bank_eco_u (flow of commit `005081c`, runs/bank_eco_u.rst), whose sign-off run bank_signoff_u misses setup by 36.1 ps and slew on 4 pins at SS and meets hold. The top of record is top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views), whose sign-off run top_signoff_v passes IR drop, LVS and DRC and misses setup by 77.7 ps, hold by 44.8 ps at FF and slew on an unbuffered scan-enable net. Flat timing of the pair fails (flat_v). This pass found and fixed three faults in the flow that no routed run has used yet: the placement session's repair skipped the top's scan_en net, the bank's views did not limit the edge at their inputs, and the fitted via factor leaked into extraction through the database. Figures in this file come from the runs named beside them, recorded up to commit `06986e6`. What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_z (flow of commit `4101034`, runs/bank_z.rst), rebuilt from an empty build folder on this machine. Its sign-off run bank_signoff_z misses setup by 24.6 ps on 215 endpoints and port-register skew (72.7 ps against 47.2), and meets hold and every electrical limit. This pass changed two things in the bank: the global-route repair works 200 passes on the worst endpoint (20 had left -119.4 ps), and the data register files are clocked at the register mean from a buffer at the tap's driver, where they had been clocked 50 ps early (runs/bank_grt_z.rst). The top of record by its sign-off figures is still top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views, top_signoff_v): setup -77.7 ps, hold -44.8 ps at FF, slew on an unbuffered scan-enable net; its databases were lost with the old build folder. The top rebuilt on bank_z's views with the committed flow (top_z) reads TOPZ. Flat timing of the pair was last run on flat_v and fails. Figures in this file come from the runs named beside them, recorded up to commit `COMMIT`. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -16,26 +16,26 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | WNS -36.1 ps on 938 of 37,752 endpoints after two ECO rounds, with the fitted wire figures (flow `005081c`); -89.0 ps routed before the ECO, -93.9 ps after its first round; -37.9 ps in bank_signoff_p2 | bank_signoff_u, bank_eco_u |
+| shader clock at SS, bank | 943 ps, setup met | WNS -24.6 ps on 215 of 37,752 endpoints after two ECO rounds (flow `4101034`); -38.5 ps at global route, -49.2 ps routed before the ECO, -24.1 ps after its first round; -36.1 ps in bank_signoff_u | bank_signoff_z, bank_z |
 | shader clock at SS, top | 943 ps, setup met | WNS -77.7 ps on 174 endpoints, on the views of bank_eco_u (flow `e88eb4d`); flat timing with the routed banks -280.8 ps, on a bank input edge that the views did not limit | top_signoff_v, flat_v |
-| hold at SS and FF, every mode | met | bank met (bank_signoff_u; -0.05 ps in bank_signoff_p2); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints, both modes (-92.2 and -77.3 ps in top_signoff_h) | bank_signoff_u, top_signoff_v |
+| hold at SS and FF, every mode | met | bank met, +2.3 ps at worst (bank_signoff_z); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints, both modes (-92.2 and -77.3 ps in top_signoff_h) | bank_signoff_z, top_signoff_v |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 168.2 ps on 20 of 10,233 pins (261.0 ps on 74 in top_signoff_h) | bank_signoff_p2, top_audit_v |
-| port-register skew at SS | at most 47.2 ps from the mean | bank 53.2 ps on 28 of 12,043 port registers (66.4 ps on 64 in bank_signoff_p2); top met (88.8 ps on 1 of 650 in top_signoff_h) | bank_signoff_u, top_audit_v |
+| port-register skew at SS | at most 47.2 ps from the mean | bank 72.7 ps on 480 of 12,043 port registers (53.2 ps on 28 in bank_signoff_u); top met (88.8 ps on 1 of 650 in top_signoff_h) | bank_signoff_z, top_audit_v |
 | read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
 | line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
 | fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
 | fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | copy_clean |
-| SLVT share | at most 35% at each level | bank 11.5% of 48,475 cells; top 7.8% of 45,427 cells, both on the final databases | bank_eco_u, top_route_v |
-| slew at SS, TT and FF | at most 320 ps | bank 328.5 ps on 4 pins at SS, 45 pins at FF up to 350.7 ps (passed in bank_signoff_p2); top 10,766 pins over, nearly all on one unbuffered scan_en net (238 in top_signoff_h) | bank_signoff_u, top_signoff_v |
+| SLVT share | at most 35% at each level | bank 13.6% of 49,394 cells; top 7.8% of 45,427 cells, both on the final databases | bank_z, top_route_v |
+| slew at SS, TT and FF | at most 320 ps | bank met at every corner; top 10,766 pins over, nearly all on one unbuffered scan_en net (238 in top_signoff_h) | bank_signoff_z, top_signoff_v |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
 | bank size | planned 43,000 cells (limit 86,000) | 43,262 cells synthesized; 48,470 standard cells after routing and the ECO, before fill | bank_signoff_p2, bank_eco_p2 |
 | top's own logic | planned 35,000 cells (limit 70,000) | 34,787 cells synthesized; 44,134 standard cells after routing | top_signoff_h, top_route_h |
-| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% (4.8 mV); top 1.18% on VDD and 0.80% on VSS, routed on the present grid (6.32% with the first grid) | bank_signoff_p2, top_signoff_v |
-| power at TT | none | bank 112.9 mW; pool 907.7 mW with its eight banks | bank_signoff_p2, top_signoff_h |
+| static IR drop | 3% per rail (1% bank, 2% top) | bank 0.60% on VDD and 0.68% on VSS (4.8 mV); top 1.18% on VDD and 0.80% on VSS, routed on the present grid (6.32% with the first grid) | bank_signoff_z, top_signoff_v |
+| power at TT | none | bank 113.1 mW; pool 907.7 mW with its eight banks | bank_signoff_z, top_signoff_h |
 | coverage | 90% of lines and branches | not measured since the `copy` and `spill_wait` runs fail (the tool reads coverage only from a passing bench); 100% of both at both levels before | top_signoff_h |
 | mutants caught | 26 of 30 and 14 of 20 at each level | not run, for the same reason; all bars met before | top_signoff_h |
-| stage margins | written margins | bank from bank_eco_u (setup 130, 80 and 45 ps at placement, tree and global route; hold 35 and 50 ps), missed by its own stages; top from top_route_v (setup 415, 250 and 65 ps; hold 75 and 15 ps), missed by its own stages, and only the global-route margin is usable | bank_eco_u, top_margins_v |
-| RC correlation | within 5% on the 1,000 worst paths | bank_v, built and routed with the table: 58 of 1,000 beyond 5% (mean -3.07%, largest -7.47%); 0 of 1,000 on bank_eco_u, where the factor was fitted | rc_bank_v, rc_fit_v |
+| stage margins | written margins | bank from bank_z (setup 140, 75 and 25 ps at placement, tree and global route; hold 25 and 15 ps), missed by its own stages, though its routed slack is better than every stage's but placement's; top from top_route_v (setup 415, 250 and 65 ps; hold 75 and 15 ps), missed by its own stages, and only the global-route margin is usable | bank_z, top_margins_v |
+| RC correlation | within 5% on the 1,000 worst paths | bank_z, built with the table: 3 of 1,000 beyond 5%, all from scan_en into scan-enable pins (mean -1.33%, deviation 1.25%, largest +5.71%); 58 of 1,000 on bank_v | rc_bank_z, rc_bank_v |
 
 How to build and test
 ---------------------
@@ -60,20 +60,20 @@ Closed:
 - Specification, interface, bank and top chapters, review table, protocol models, reference model and testbench (12 runs at each level).
 - Full RTL of both levels at full size, frozen at `62fdabe`. The frozen RTL meets every throughput target of the specification on the workloads as defined (copy_clean).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
-- Bank (bank_signoff_u, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop and power; slack, port-register skew, slew on 4 pins and the runs of `copy` and `spill_wait` are open. The earlier bank_signoff_p2 passed 25, slew included.
+- Bank (bank_signoff_z, on bank_z, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop (0.68%), power and every electrical limit; slack, port-register skew and the runs of `copy` and `spill_wait` are open. Scan shift through its 4 chains and SLVT share (13.6%) pass on its final database.
 - Top (top_signoff_v, on top_route_v): 15 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, equivalence, crossings, power and static IR drop (1.18% on VDD, 0.80% on VSS against 2%). Scan shift through all 40 chains and SLVT share (7.8%) pass on it.
 - Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers, the fanout of the top's test inputs.
 
 Open (each miss stands in signoff/pending):
 
-- Bank setup and ECO convergence. With the full reroute of each round, the ECO does not converge (bank_eco_u). A bank built and routed with the fitted via factor reads -79.3 ps at global route and -93.3 ps extracted, before any ECO (bank_grt_v, rc_bank_v). An ECO that repairs on global-route estimates of its own changed nets converges to +0.2 ps on that view, and unwiring the nets whose wires miss their pin's access window got its route past DRT-1231, but the converged repair has not been routed (bank_eco_y, side branch eco_inc).
-- Bank clock tree. The register files are tapped on the clock-gate tree and clocked about 80 ps ahead of the registers at global route, and 6 delay buffers hold the register tree back to the gates' tree. A trial that split slow leaves and limited the gates a tap takes read -77.4 ps at global route with hold at -2.7 ps and port skew at 93.0 ps (bank_tree_d, side branch bank_tree); it is not in the flow.
-- Bank port-register skew (53.2 ps on 28 registers, bank_signoff_u).
+- Bank setup and ECO convergence (-24.6 ps on 215 endpoints, bank_signoff_z). Each ECO round repairs to +5 ps on the extracted wires and then loses it in the full reroute of every net (round 1 -24.1 ps, round 2 -24.6 ps, with TNS growing from -0.5 to -2.0 ns), so the ECO does not converge (bank_z). The worst class now starts at the ports' S1 read address and `s2_bypass` and ends in the enables of the wide S3 and miss registers (runs/bank_grt_z.rst). An ECO that repairs on global-route estimates of its own changed nets converged to +0.2 ps on an earlier bank, but its route was never finished (bank_eco_y); that script is not on main.
+- Bank clock tree. The data register files are now clocked at the register mean and the tag files 50 ps ahead, each from a buffer at its tap's driver (bank_grt_z). The 6 delay buffers that hold the register tree back to the clock gates' tree, and the gates' taps chosen on placement estimates, are not changed.
+- Bank port-register skew (72.7 ps on 480 registers, worst on the line registers, bank_signoff_z; 53.2 ps on 28 in bank_signoff_u). Not traced in bank_z.
 - Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
 - Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
-- RC correlation: 58 of 1,000 paths beyond 5% on bank_v, the first bank built with the via factor (rc_bank_v). Extraction had read the factor from the database's technology, since set_layer_rc -via writes it there; the platform's vias are now restored before every extraction and final database.
+- RC correlation: 3 of 1,000 paths beyond 5% on bank_z, all from scan_en into scan-enable pins (rc_bank_z); 58 on bank_v.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
-- Stage margins of both levels: both are derived and both levels miss them (bank_eco_u, top_margins_v).
+- Stage margins of both levels: the bank's are derived on bank_z and the top's on top_route_v, and both levels miss them (bank_z, top_margins_v).
 
 Repository
 ----------
