@@ -145,8 +145,11 @@ bank_d0p,pool_bank,grt,-47.9,-20195.5,-33.1,,,8363.4
 bank_dt,pool_bank,cts,-23.2,-213.5,6.6,,,8319.1
 bank_dt,pool_bank,grt,-38.5,-2449.3,-14.4,,,8365.9
 bank_cts_z,pool_bank,cts,-23.2,-213.5,6.6,,,8319.1
-bank_grt_z,pool_bank,grt,-38.5,-2449.3,-14.4,0,,8365.9
+bank_grt_z,pool_bank,grt,-38.5,-2449.3,-14.4,,,8365.9
 bank_route_z,pool_bank,route,-49.2,-3226.8,-5.8,,5,8365.9
 bank_eco_z1,pool_bank,eco,-24.1,-515.1,2.7,,0,8385.0
 bank_eco_z,pool_bank,eco,-24.6,-1965.6,1.2,,0,8386.8
 bank_signoff_z,pool_bank,signoff,-24.6,-1966.0,2.3,,0,8386.8
+top_place_z,pool,place,81.7,0.0,28.0,,,6227.9
+top_cts_z,pool,cts,-21.2,-328.2,-10.2,,,7363.6
+top_grt_z,pool,grt,-157.3,-3727.7,-112.3,,,7419.3

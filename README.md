@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_z (flow of commit `4101034`)](runs/bank_z.png)
 
-**The design is not signed off.** The bank of record is bank_z (flow of commit `4101034`, runs/bank_z.rst), rebuilt from an empty build folder on this machine. Its sign-off run bank_signoff_z misses setup by 24.6 ps on 215 endpoints and port-register skew (72.7 ps against 47.2), and meets hold and every electrical limit. This pass changed two things in the bank: the global-route repair works 200 passes on the worst endpoint (20 had left -119.4 ps), and the data register files are clocked at the register mean from a buffer at the tap's driver, where they had been clocked 50 ps early (runs/bank_grt_z.rst). The top of record by its sign-off figures is still top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views, top_signoff_v): setup -77.7 ps, hold -44.8 ps at FF, slew on an unbuffered scan-enable net; its databases were lost with the old build folder. The top rebuilt on bank_z's views with the committed flow (top_z) reads TOPZ. Flat timing of the pair was last run on flat_v and fails. Figures in this file come from the runs named beside them, recorded up to commit `COMMIT`. What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_z (flow of commit `4101034`, runs/bank_z.rst), rebuilt from an empty build folder on this machine. Its sign-off run bank_signoff_z misses setup by 24.6 ps on 215 endpoints and port-register skew (72.7 ps against 47.2), and meets hold and every electrical limit. This pass changed two things in the bank: the global-route repair works 200 passes on the worst endpoint (20 had left -119.4 ps), and the data register files are clocked at the register mean from a buffer at the tap's driver, where they had been clocked 50 ps early (runs/bank_grt_z.rst). The top of record by its sign-off figures is still top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views, top_signoff_v): setup -77.7 ps, hold -44.8 ps at FF, slew on an unbuffered scan-enable net; its databases were lost with the old build folder. The top rebuilt on bank_z's views with the committed flow (top_z, runs/top_z.rst) reads -157.3 ps of setup and -112.3 ps of hold at global route, on bank pins and in bank 4's station; its route was stopped unfinished. Flat timing of the pair was last run on flat_v and fails. Figures in this file come from the runs named beside them, recorded up to commit `COMMIT`. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -70,6 +70,7 @@ Open (each miss stands in signoff/pending):
 - Bank clock tree. The data register files are now clocked at the register mean and the tag files 50 ps ahead, each from a buffer at its tap's driver (bank_grt_z). The 6 delay buffers that hold the register tree back to the clock gates' tree, and the gates' taps chosen on placement estimates, are not changed.
 - Bank port-register skew (72.7 ps on 480 registers, worst on the line registers, bank_signoff_z; 53.2 ps on 28 in bank_signoff_u). Not traced in bank_z.
 - Top (top_signoff_v, on top_route_v): setup -77.7 ps in the arbiter's skid select; hold -34.2 ps at SS and -44.8 ps at FF between groups of different taps; slew on the scan_en net, which the placement session's repair left with 10,234 loads (now repaired and checked in the tree stage); 9,192 ports without a buffer. IR drop passes. A trial that aligned the groups at the tree stage (straight inputs +14.9 ps) lost it at global route, where the spine's taps moved apart by up to 82 ps (top_grt_w, side branch top_fix), so the spine must be held or matched again on global-route wires.
+- Top on bank_z's views (top_z): -157.3 ps of setup at global route on bank pins (`dn_release_owner`, the straight `wr_req_mask[0]`) and the arbiter's `nl_req_drop`, and -112.3 ps of hold in bank 4's station; its route was stopped unfinished, so there is no routed top on the bank of record.
 - Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
 - RC correlation: 3 of 1,000 paths beyond 5% on bank_z, all from scan_en into scan-enable pins (rc_bank_z); 58 on bank_v.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
