@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank of record after its two ECO rounds, no router marker, run bank_z (flow of commit `4101034`)](runs/bank_z.png)
 
-**The design is not signed off.** The bank of record is bank_z (flow of commit `4101034`, runs/bank_z.rst), rebuilt from an empty build folder on this machine. Its sign-off run bank_signoff_z misses setup by 24.6 ps on 215 endpoints and port-register skew (72.7 ps against 47.2), and meets hold and every electrical limit. This pass changed two things in the bank: the global-route repair works 200 passes on the worst endpoint (20 had left -119.4 ps), and the data register files are clocked at the register mean from a buffer at the tap's driver, where they had been clocked 50 ps early (runs/bank_grt_z.rst). The top of record by its sign-off figures is still top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views, top_signoff_v): setup -77.7 ps, hold -44.8 ps at FF, slew on an unbuffered scan-enable net; its databases were lost with the old build folder. The top rebuilt on bank_z's views with the committed flow (top_z, runs/top_z.rst) reads -157.3 ps of setup and -112.3 ps of hold at global route, on bank pins and in bank 4's station; its route was stopped unfinished. Flat timing of the pair was last run on flat_v and fails. Figures in this file come from the runs named beside them, recorded up to commit `COMMIT`. What is open stands in signoff/pending and below.
+**The design is not signed off.** The bank of record is bank_z (flow of commit `4101034`, runs/bank_z.rst), rebuilt from an empty build folder on this machine. Its sign-off run bank_signoff_z misses setup by 24.6 ps on 215 endpoints and port-register skew (72.7 ps against 47.2), and meets hold and every electrical limit. This pass changed two things in the bank: the global-route repair works 200 passes on the worst endpoint (20 had left -119.4 ps), and the data register files are clocked at the register mean from a buffer at the tap's driver, where they had been clocked 50 ps early (runs/bank_grt_z.rst). The top of record by its sign-off figures is still top_route_v (flow of commit `e88eb4d`, on bank_eco_u's views, top_signoff_v): setup -77.7 ps, hold -44.8 ps at FF, slew on an unbuffered scan-enable net; its databases were lost with the old build folder. The top rebuilt on bank_z's views with the committed flow (top_z, runs/top_z.rst) reads -157.3 ps of setup and -112.3 ps of hold at global route, on bank pins and in bank 4's station; its route was stopped unfinished. Flat timing of the pair was last run on flat_v and fails. Figures in this file come from the runs named beside them, recorded up to commit `759f8a7`. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
