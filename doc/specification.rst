@@ -235,7 +235,7 @@ Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, in every mode, with 5%
 
 ``clk`` enters at the centre of the top's south edge. The top's tree drives a trunk along the south band to each station and to each bank's clock pin at the centre of its south edge. The bank's insertion delay comes from its timing abstract, and the station registers are balanced to it.
 
-Inside a bank the macros' clock pins (``rclk`` and ``wclk``) take an earlier tap of the tree, about 50 ps ahead of the registers. The macros need 50 ps of hold on every input, and the offset meets that by skew on about 1,400 macro input pins instead of with hold buffers.
+Inside a bank the macros' clock pins (``rclk`` and ``wclk``) take a tap of the tree through a buffer of their own. The tag files' tap is about 50 ps ahead of the registers: they need 50 ps of hold on every input, and the offset meets most of it by skew, while their read data and address paths are about equally tight. The data files are clocked at the register mean, because their read address comes late through the tag compare and the hit-way select and their read data has time to spare; their input hold is met with delay cells.
 
 .. list-table::
    :header-rows: 1
