@@ -155,7 +155,7 @@ DT, read as above in a session of its own (register mean 467.4 ps at SS):
 
 The read-address classes are gone from the 300 worst. What is left starts at ``u_ports.read_address`` and ends in ``u_data.s3_data`` (186 endpoints), the miss registers' lines and lanes (``u_misses.g_fill``, ``g_spill``) and ``u_replay.address``. These are the S1 read address through the hit decision into the enables of wide registers; this session's fresh global route reads -103.4 ps on them where the stage reads -38.5 ps. The data files arrive 12 to 73 ps after the register mean at global route, later than the target, since their buffer now drives the long wire on global-route wires. Their input hold is left to the delay cells of the hold repair.
 
-DT went into the flow (``flow/bank/cts.tcl``), and the bank was built again from the tree stage (bank_z, below).
+DT went into the flow (``flow/bank/cts.tcl``), and the bank was built again from the tree stage (bank_z, runs/bank_z.rst).
 
 What was not done
 -----------------
