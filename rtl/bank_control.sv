@@ -225,7 +225,6 @@ module bank_control (
   // S2 WAYS
   logic [3:0]  valid;
   logic [3:0]  dirty;
-  logic        s3_uses_way;
   logic [3:0]  s3_way_blocked;
 
   for (genvar way = 0; way < 4; way++) begin : g_way
@@ -235,7 +234,9 @@ module bank_control (
 
   assign force_way_valid = s2_install;
   assign force_way       = entry_way;
-  assign s3_way_blocked  = (s2_bypass && s3_uses_way) ? (4'b0001 << s3_address[6:5]) : 4'b0000;
+  // The way that the operation in S3 writes is no victim: its data write reaches the macro at the
+  // edge at which a victim's data is read for its spill. A pass that writes no data blocks nothing.
+  assign s3_way_blocked  = (s2_bypass && s3_write) ? (4'b0001 << s3_address[6:5]) : 4'b0000;
   assign blocked         = reserved | s3_way_blocked;
 
   logic        victim_valid;
@@ -400,7 +401,6 @@ module bank_control (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_uses_way     <= 1'b0;
       s3_write        <= 1'b0;
       s3_respond      <= 1'b0;
       s3_lanes_write  <= 1'b0;
@@ -410,7 +410,6 @@ module bank_control (
       up_occ_inc      <= 1'b0;
       up_occ_dec      <= 3'd0;
     end else begin
-      s3_uses_way     <= |access;
       s3_write        <= write_load;
       s3_respond      <= read_hit || read_zero || install_op;
       s3_lanes_write  <= lanes_write;

@@ -89,9 +89,11 @@ module top_registers (
   end
 
   // WRITES
+  // A RELEASE written before the banks' walks have ended waits, with BUSY set, until pool_ready.
   logic busy;
   logic done;
   logic start;
+  logic held;
 
   assign start = access && request_write && (request_address == 6'd2) && !busy;
 
@@ -99,13 +101,15 @@ module top_registers (
     if (rst) begin
       busy          <= 1'b0;
       done          <= 1'b0;
+      held          <= 1'b0;
       release_valid <= 1'b0;
       release_end   <= 1'b0;
       release_space <= 2'd0;
       release_owner <= 8'd0;
       threshold     <= {3{11'd1024}};
     end else begin
-      release_valid <= start;
+      release_valid <= (start || held) && pool_ready;
+      held          <= (start || held) && !pool_ready;
       release_end   <= drop_taken;
       if (start) begin
         busy          <= 1'b1;
