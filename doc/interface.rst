@@ -105,7 +105,7 @@ The top carries eight copies of each operand port, packed by bank: slice ``k`` o
      - 512
      - write data
 
-A request is accepted in the cycle in which its valid and ready are both high. The readies depend on no input in the same cycle. A read and a write can be accepted in the same cycle.
+A request is accepted in the cycle in which its valid and ready are both high. Until it is accepted, a request may change or be withdrawn. The readies depend on no input in the same cycle. A read and a write can be accepted in the same cycle.
 
 Read responses can leave out of order, because a miss returns later than a hit accepted after it. The tag is only carried, so the requester decides whether tags are reused. A read hit accepted in cycle ``c`` returns in cycle ``c+4``, or ``c+5`` when an operation of the write port goes first. The specification's limit is 6 cycles for every read hit. A hit is a read whose line, at the end of its acceptance cycle, is in the bank with all 16 lanes valid, is not waiting for a fill or spill, and has no earlier request waiting in the bank. A request can wait in the bank for as long as the next level takes to free a spill entry, so a read of a line with an earlier request still waiting is not a hit, even when the line itself is present and complete.
 
@@ -311,7 +311,9 @@ AHB-Lite slave
      - 32
      - read data
 
-Every access is answered with wait states while it crosses into the ``clk`` domain and back. Reserved addresses read zero, ignore writes and answer OKAY. An access with ``hsize`` other than 2 answers ERROR and has no effect. An access while the ``clk`` domain is in reset answers ERROR and has no effect, and an access answered with ERROR never takes effect later. The bridge learns of a ``clk`` reset through a synchronizer, so the ERROR window starts up to 3 ``hclk`` cycles after ``rst_n`` falls and ends up to 10 ``hclk`` cycles after it rises. Near either end an access may get either answer, and its effect always agrees with its answer.
+Every access is answered with wait states while it crosses into the ``clk`` domain and back. Reserved addresses read zero, ignore writes and answer OKAY. An access with ``hsize`` other than 2 answers ERROR and has no effect.
+
+A ``clk`` reset reaches the bridge through a synchronizer, so the accesses that it refuses lag ``rst_n`` by a few ``hclk`` cycles. An access whose address phase comes from 3 ``hclk`` cycles after ``rst_n`` falls until 5 ``hclk`` cycles after it rises is answered ERROR. One whose address phase comes 10 or more ``hclk`` cycles after the rise is answered normally. Between these bounds an access can get either answer. Its effect always agrees with the answer: an access answered ERROR has no effect and never takes effect later, and one answered OKAY takes effect.
 
 The bridge uses ``hresetn`` directly as a synchronous reset, because AHB-Lite releases it on an ``hclk`` edge. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is therefore captured and answered normally.
 
@@ -338,9 +340,9 @@ Registers
      - bit 0 ``BUSY``: a release is in progress; bit 1 ``DONE``: the last release has ended (its drop was accepted by the next level); bit 2 ``READY``: the ``clk`` domain is out of reset and its walk has ended
    * - 0x08
      - ``RELEASE``
-     - WO, reads last value
+     - RW
      - 0
-     - bits 7 to 0 owner, bits 9 to 8 space; a write starts a release of that (space, owner) and clears ``DONE``; a write while ``BUSY`` is ignored
+     - bits 7 to 0 owner, bits 9 to 8 space; a write starts a release of that (space, owner) and clears ``DONE``, and a write while ``BUSY`` is ignored; a read returns the space and owner of the last release started, in bits 9 to 0
    * - 0x10, 0x14, 0x18
      - ``THRESHOLD0`` to ``THRESHOLD2``
      - RW
@@ -352,12 +354,16 @@ Registers
      - 0
      - bits 10 to 0: valid lines of the space in the whole pool
 
+Bits outside the listed fields read zero and ignore writes, and writes to the RO registers have no effect.
+
 A space that is flagged is preferred when a bank chooses a victim. Thresholds change only the choice of victims, never an outcome at the operand ports.
 
 Release
 ~~~~~~~
 
 A release discards every line of one (space, owner) in the pool and at the next level. Software stops that owner's traffic, writes ``RELEASE`` and polls ``STATUS`` until ``BUSY`` is low. Every bank closes both of its operand ports from the release command until the drop has been accepted by the next level, and walks its tags inside that window, so other owners see only latency. A request of the released owner therefore cannot refill a line from the next level before the drop. After ``DONE`` every line of the released owner reads zero until written again. A request of the released owner that is accepted while the release is in progress has a free outcome: it may be discarded by the release or kept.
+
+A release of space 3 finds no line, because space 3 is never sent, and ends as any other release, with its drop and ``DONE``.
 
 Bank ports towards the top
 --------------------------
@@ -410,7 +416,7 @@ Each bank's south edge carries its station ports. The outbound message has the r
    * - ``dn_release_end``
      - in
      - 1
-     - end of the release, high for one cycle once the drop has been taken by the next level; both operand ports stay closed from ``dn_release_valid`` until this cycle
+     - end of the release, high for one cycle once the drop has been taken by the next level; both readies are low from the cycle after ``dn_release_valid`` through the cycle after ``dn_release_end``
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
@@ -453,6 +459,6 @@ Clocks, resets and test
      - N
      - one port pair for each scan chain
 
-A ``clk`` reset clears the whole pool. While ``rst_n`` is low, and afterwards until every bank has cleared its tags (about 40 cycles), ``rd_req_ready``, ``wr_req_ready``, ``nl_req_valid`` and ``nl_rsp_ready`` are low. AHB accesses during the reset itself answer ERROR, and ``STATUS.READY`` reads 0 during the walk that follows. A ``RELEASE`` write during the walk is held until the walk has ended. After it every line reads zero. The next level must be reset with it.
+A ``clk`` reset clears the whole pool. While ``rst_n`` is low, and afterwards until every bank has cleared its tags (about 40 cycles), ``rd_req_ready``, ``wr_req_ready``, ``nl_req_valid`` and ``nl_rsp_ready`` are low. AHB accesses around the reset answer as given in section AHB-Lite slave, and ``STATUS.READY`` reads 0 during the walk that follows. A ``RELEASE`` write during the walk is held, with ``BUSY`` set, until the walk has ended. After the reset every line reads zero. The next level must be reset with it.
 
-``hclk`` must run while ``hresetn`` is low, because the bridge takes it as a synchronous reset. An ``hclk`` reset alone resets the AHB bridge. The pool goes on, and an access that was in flight may or may not have taken effect. The bridge raises no new request into the ``clk`` domain until the acknowledge of the old one has fallen.
+``hclk`` must run while ``hresetn`` is low, because the bridge takes it as a synchronous reset. At other times ``hclk`` may stop while no AHB transfer is in progress. The bridge then holds no request into the ``clk`` domain and needs no ``hclk`` edge. An ``hclk`` reset alone resets the AHB bridge. The pool goes on, and an access that was in flight may or may not have taken effect. The bridge raises no new request into the ``clk`` domain until the acknowledge of the old one has fallen.
