@@ -73,7 +73,7 @@ The centre holds one 11-bit counter of valid lines for each space. Each cycle it
 Release
 -------
 
-A write to ``RELEASE`` while no release is in progress stores the (space, owner), sets ``BUSY``, clears ``DONE`` and sends the command to every bank. Each bank walks its tags and sends its done message. When all eight done messages have been taken, the arbiter sends the drop as described above. ``BUSY`` falls and ``DONE`` rises in the cycle after the drop beat is taken by the next level.
+A write to ``RELEASE`` while no release is in progress stores the (space, owner), sets ``BUSY`` and clears ``DONE``. The command is sent to every bank once the walk after a ``clk`` reset has ended, so a write that comes during the walk is held until then, with ``BUSY`` set. Each bank walks its tags and sends its done message. When all eight done messages have been taken, the arbiter sends the drop as described above. ``BUSY`` falls and ``DONE`` rises in the cycle after the drop beat is taken by the next level.
 
 In that same cycle the register file raises a one-cycle release end, which the stations carry to every bank as ``dn_release_end``. A bank keeps both operand ports closed from its release command until this pulse. Until the drop has been taken the next level still holds the owner's old lines, and a request of that owner accepted after the bank's walk could refill one of them, or spill a line with one beat on each side of the drop. With the ports closed, every line of the owner reads zero once the ports open again.
 
@@ -90,9 +90,9 @@ All registers live in the ``clk`` domain, as listed in the Ambanja-RF interface,
 Wait states
 ~~~~~~~~~~~
 
-The crossing takes two ``clk`` synchronizer stages, one ``clk`` cycle for the access and two ``hclk`` synchronizer stages. A single transfer therefore has 4 or 5 wait states, depending on the phase of the two clocks. A transfer can have up to 2 more in two cases:
+The crossing takes two ``clk`` synchronizer stages, one ``clk`` cycle for the access and two ``hclk`` synchronizer stages. A transfer whose address phase comes at least 5 ``hclk`` cycles after the previous transfer ended, and more than 3 ``hclk`` cycles after ``hresetn`` rose, therefore has 4 or 5 wait states, depending on the phase of the two clocks. A transfer can have up to 2 more in two cases:
 
-- It follows another directly, and waits for the acknowledge of the previous one to fall.
+- It follows another closely, and waits for the acknowledge of the previous one to fall.
 - It comes within 3 ``hclk`` cycles after ``hresetn`` rises. The bridge raises no request in that time, so that an acknowledge still on its way from before the reset cannot end the new transfer.
 
 A testbench should therefore expect at most 7 wait states for an OKAY transfer.
@@ -107,7 +107,7 @@ The ``clk`` side keeps a flag that is low in reset and rises 8 cycles after its 
 - After that, the bridge raises no new request until the acknowledge is seen low and the flag is seen high.
 - After its reset, the ``clk`` side starts an access only on a request that it has first seen low while its flag was high. A transfer answered with ERROR therefore never takes effect, and the reset discards any that was performed before it.
 
-An access whose address phase comes between 3 ``hclk`` cycles after ``rst_n`` falls and 8 ``hclk`` cycles after it rises is answered ERROR. Close to either end an access can get either response. None of the three synchronizers has a reset, so that each shows the other side's level as soon as its own side leaves reset. The ``hclk`` reset changes nothing in the ``clk`` domain.
+Which accesses around a ``clk`` reset are answered ERROR is given in *Ambanja-RF interface*, section AHB-Lite slave. None of the three synchronizers has a reset, so that each shows the other side's level as soon as its own side leaves reset. The ``hclk`` reset changes nothing in the ``clk`` domain.
 
 Resets
 ------
@@ -135,7 +135,7 @@ The cycle in which a bank's message is accepted by its station is cycle ``c``. T
    * - fill beat taken to ``dn_fill_valid``
      - ``r+1``
      - ``r+4``
-   * - ``RELEASE`` write to ``dn_release_valid``
+   * - ``RELEASE`` write to ``dn_release_valid``, after the walk
      - 2 cycles after the access
      - 5 cycles after the access
    * - drop taken to ``dn_release_end``
@@ -149,7 +149,7 @@ For the far bank the top adds 6 cycles out and 5 cycles back. With a next level 
 
 Counted from a read miss with a clean victim in S2 in cycle ``m``, with empty queues, a fill entry of bank 0 is busy for 32 cycles. Its fill read leaves the bank's output register in ``m+2`` and is taken by the station in that cycle, the last fill beat reaches the bank's fill input register in ``m+30`` and goes into S1 at once, and the entry is free after the install's S2, from ``m+32``. Bank 3 needs 26 cycles. A fill read that travels with its victim's spill leaves one cycle later. At the specification's goal of 500 fills per kcycle every bank needs one fill every 16 cycles, so its three entries allow 48 cycles per fill, and bank 0 has 16 cycles left for queueing at the bank, the stations and the arbiter.
 
-The copy workload does not reach that goal. Its spills need exactly one eighth of the request channel per bank, which is what each bank gets, so the channel is full of spill beats and every fill read must ride on one. The fill entries are not the limit there, because an entry stays free for 8 to 21 cycles between two fills. Read misses reach the banks too slowly. While a write miss waits in the replay queue for a spill entry, both ports of its bank stay closed, and the reads behind it wait as well. The workload reaches about 470 fills per kcycle.
+The specification, section Throughput, gives the fill and spill rates that the miss and copy workloads reach.
 
 Size
 ----
