@@ -87,9 +87,9 @@ Internal operations (2 to 4) go in only when both port registers are empty. To m
 - while the bank's reset is asserted and until the tag clear has ended
 - while a fill install is pending
 - from a release command until ``dn_release_end`` (see `Walker`_)
-- while the replay queue holds an operation, and from the cycle after an operation enters it, except that the read port may open while the head is parked for a spill entry (see `Replay queue`_)
+- while the replay queue holds an operation, and in the cycle in which one enters it (see `Replay queue`_)
 
-S0 operations still drain while the ports are closed, so a read that was accepted is never held behind an internal operation.
+The readies are registered, so they are low from the cycle after the ports close. S0 operations still drain while the ports are closed, so a read that was accepted is never held behind an internal operation.
 
 Tag entry and ages
 ------------------
@@ -177,8 +177,6 @@ S2 gives every operation exactly one outcome. The checks are taken in the order 
      - replay
    * - miss, victim valid and dirty, no free spill entry
      - replay
-   * - miss from the ports, victim valid and dirty, replay queue not empty
-     - replay
    * - read miss with the filter bit set and no free fill entry
      - replay
    * - any other miss
@@ -199,7 +197,7 @@ Victim selection
 On a miss S2 chooses one of the four ways of the set. A way is blocked, and never chosen, when:
 
 - A busy fill entry has reserved it, whether or not it is valid.
-- The operation in S3 uses it in the same set. That operation's data write reaches the macro one edge after the victim's data has been read for its spill.
+- The operation in S3 writes it in the same set (a write hit, an allocation, zero allocations included, or an install). That operation's data write reaches the macro at the edge at which the victim's data is read for its spill. An operation in S3 that writes no data, such as a replaying pass, blocks no way.
 - It may hold the line of a read that waits in the read port register. That read looks up after this miss has rewritten the set, and it must still find its line. Only the owner and line bits 10 to 3 are compared, to keep the compare shorter than the hit compare, so a way is sometimes skipped without need.
 
 Among the other ways the bank takes an invalid way first, then a valid way of a space that ``dn_over`` flags, and within each group the oldest way. ``dn_over`` is registered when it enters the bank. With distinct ages the choice is always unique. When all four ways are blocked the operation replays.
@@ -252,35 +250,9 @@ An operation that replays keeps its place in acceptance order. An operation from
 
 The head is sent again after something that may have unblocked it: a fill install taken into S1 (its entry is free when the head reaches S2), a spill entry that became free, the completion of the previous head, or a replay for want of a victim, which clears within a cycle or two. These wake-ups are kept in one flag, so an event that falls in the same cycle as a failed pass is not lost.
 
-The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. The readies fall one cycle later, because they are registered. The write port stays closed until the queue has drained, and so does the read port unless the head is parked as described below.
+The queue holds four operations. When the first operation enters it in S2, at most three more are inside the bank behind it: one in S1 and one in each port register. Both ports close in that cycle, so the readies are low from the next cycle through the cycle after the one in which the last queued operation completes in S2. The operations that were inside the bank pass S2 first. One whose line matches a queued operation joins the queue behind it, and one of another line can complete ahead of the queued ones. The head passes only once both port registers are empty, because S1 takes the ports first.
 
-A write miss whose dirty victim finds no free spill entry can wait for a whole spill of the request channel, about 16 cycles under full load. Keeping the reads out for that long starves the fill reads of spill beats to ride on (see the specification, section Throughput), so the read port stays open behind such a write. The bank keeps two more kinds of state for this:
-
-.. list-table::
-   :header-rows: 1
-
-   * - state
-     - set
-     - cleared
-   * - ``spill_wait``
-     - in S2, when the head, or an operation that enters the empty queue, replays only because no spill entry is free (a read miss that lacks a fill entry too counts)
-     - in S2, when the head completes or replays for another reason, and by reset
-   * - ``behind``, one bit in the read port register, the S2 register and each entry
-     - when a read is accepted while the queue holds an operation
-     - with the operation
-
-The head is parked while ``spill_wait`` is set, the wake-up flag is clear, the head is not in the pipeline and its ``behind`` bit is clear. The rules are then:
-
-- Only a spill entry that becomes free wakes a parked head. An install, or a port operation that replays for want of a victim, does not. The head's own pass keeps every wake-up, so a head that finds no victim on that pass still wakes itself.
-- An operation that enters the empty queue clears the wake-up flag, unless a wake-up falls in the same cycle. Every earlier event is seen by its own outcome in S2, so a write that enters for want of a spill entry is parked from the next cycle without passing again.
-- While the queue holds an operation, a port operation whose miss would take a spill entry replays, even when an entry is free. A freed spill entry thus waits for the head, which passes two to four cycles after the wake-up (two when the port registers are empty).
-- A port operation whose line matches a queued operation replays as before, so only operations of other lines pass the queued ones. Reads of other lines that hit, install a zero line or take a fill entry complete in their first pass.
-- The read port is ready in the next cycle only if the queue has an entry for every port operation that will then be inside the bank (in S2 or a port register) and for one more. With ``c`` entries busy or entering and ``n`` such operations, it is closed when ``c + n`` is 4 or more. This keeps the count of queued and unresolved port operations at four at most. With the queue empty the condition always holds, so the readies are those described above.
-- The wake-up, an install and a release close the read port as before, and the port registers drain before the head's pass.
-
-The write port stays closed while the queue holds an operation, because a write behind a waiting write usually needs a spill entry as well and would only take a queue entry.
-
-An operation with ``behind`` set never parks, so both ports stay closed while it is at the head. This is what makes the queue drain. Without it, a stream of read misses with dirty victims keeps the queue busy for ever. Each of them replays behind the parked head, becomes the head when it leaves, finds that the head took the freed spill entry, and parks, and the write port never opens. With it, a port operation is accepted while the queue holds an operation only behind a head that was accepted with the queue empty. Such operations are at most four in one busy period of the queue (the one that entered the empty queue and the three that were inside the bank), and they leave the queue ahead of every operation with ``behind`` set. Once the first of those is at the head, no port operation joins, and the rest pass as spills leave and fills return, which needs no port. The rule adds ``spill_wait``, six ``behind`` bits and a count of busy entries, and no entry.
+No port operation is accepted while the queue holds an operation. The queued operations pass as fills return and spills leave, which needs no port, and the queue always drains.
 
 Message stream
 --------------
@@ -333,7 +305,7 @@ The walker issues at most one step per cycle into S1, for sets 0 to 31 in order.
 
 After the bank's reset is released the walker clears all tags: each step writes the four entries of one set as invalid, with age ``k`` in way ``k``. Counting the first cycle after the reset synchronizer releases as cycle 0, the steps are issued in cycles 0 to 31 and both readies are high from cycle 33. The synchronizer releases two ``clk`` edges after ``rst_n`` rises, so a bank accepts requests about 35 cycles after ``rst_n`` rises.
 
-A release command on ``dn_release_*`` is held until the walker can start it. The top sends the next command only after the bank's ``up_done``, and a command that arrives while one is held is ignored. Both ports close in the cycle of the command, so the readies are low from the next cycle, and they stay closed until ``dn_release_end``. The walk proceeds as follows:
+A release command on ``dn_release_*`` is held until the walker can start it. The top sends the next command only after the bank's ``up_done``, and a command that arrives while one is held is ignored. Both ports close in the cycle of the command and stay closed until ``dn_release_end``, so the readies are low from the cycle after ``dn_release_valid`` through the cycle after ``dn_release_end``. The walk proceeds as follows:
 
 #. The walker waits 3 cycles, so that every operation accepted up to the command has left S2 and holds whatever fill, spill or replay entry it takes.
 #. It waits until no busy fill entry, busy spill entry or replay entry holds a line of the released (space, owner).
@@ -474,9 +446,9 @@ The testbench can rely on these figures.
    * - read hit, or read miss with the filter bit clear
      - ``rd_rsp_valid`` in ``c+4``, or ``c+5`` when the other port's operation goes first
    * - read that takes a fill entry
-     - S4 of its install, three cycles after the last fill beat when no port operation is waiting
+     - ``rd_rsp_valid`` 4 cycles after the last ``dn_fill_valid`` of its fill, when no port operation is waiting
    * - read or write that replays
-     - no bound at the bank, and the write port stays closed meanwhile, and the read port too except while the head is parked for a spill entry
+     - no bound at the bank, and both ports stay closed while it waits in the replay queue
    * - first message of a miss
      - ``up_valid`` in ``c+4`` for a fill read alone and in ``c+5`` for a spill, when the stream is empty
    * - occupancy event
@@ -490,6 +462,6 @@ These orders are free, and the testbench must accept any of them:
 - responses of reads to different lines, since a fill or a replay returns later than a hit accepted after it
 - the order of the two fill beats of one entry, and the interleaving of beats of different entries
 
-No request is accepted between a release command and ``dn_release_end``. A request of the released owner accepted between the ``RELEASE`` write and the command may be discarded by the release or kept.
+No request is accepted from the cycle after a release command through the cycle after ``dn_release_end``. A request of the released owner accepted between the ``RELEASE`` write and the command may be discarded by the release or kept.
 
 The RTL asserts that a port register is loaded only when it is empty or being taken, and that none of the replay, spill and fill queues overflows. A failing assertion is a design fault.
