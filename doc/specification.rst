@@ -110,8 +110,8 @@ The other units are listed below.
 - **Spilled filter.** 768 bits, one per (space, owner). A bit is set when the bank spills a line of that owner, and cleared by a release of the owner or by a reset. While it is clear, no line of that owner in this bank exists at the next level.
 - **Fill and spill buffers.** ``LINE_BUFFERS`` entries of each, 512 bits, sliced per data macro. A fill entry holds the line's address and the way that it reserves. Outstanding misses per bank equal the fill entries.
 - **Miss check.** S2 compares every operation's line with each busy fill, spill and replay entry, from the S2 register and off the steer path. A match, a miss with no free entry, or a set with no usable victim sends the operation to the replay queue.
-- **Replay queue.** Four entries in acceptance order, with write data, since S0 to S2 can hold three more operations behind a miss before the registered readies fall. The write port stays closed until the queue drains. The read port stays closed too, except while the head waits for a spill entry and for nothing else (it is parked). The read port may then open, unless an install or a release closes it, as long as the queue has a free entry for every port operation inside the bank and for one more. While the queue holds an operation, a port operation that would take a spill entry replays, so a freed spill entry always goes to the head, and only a spill entry that becomes free wakes a parked head. An operation that enters the empty queue clears the wake-up flag unless a wake-up falls in the same cycle, so it can park at once. Only a head that was accepted while the queue was empty can park. A head that was accepted behind a parked head keeps both ports closed, so the queue drains after at most four parked heads. A replayed read returns later with its own ``rd_req_tag`` and takes a pipeline slot, so it never meets a hit on the output port.
-- **Victim selection.** Ways reserved by a fill in flight (valid or not), the way that the operation in S3 uses, and a way that may hold the line of a read waiting in the read port register are skipped. Of the others, an invalid way is taken first, then a way of a space that the top flags over its threshold, then the oldest. A line in a spill buffer needs no blocking, because any access to it matches the busy spill entry. When every way is blocked the miss replays.
+- **Replay queue.** Four entries in acceptance order, with write data, since S0 to S2 can hold three more operations behind a miss before the registered readies fall. Both ports close in the cycle in which an operation enters the queue and stay closed until it has drained. Only the head passes again, after a wake-up: a fill install, a freed spill entry, the completion of the previous head or a replay for want of a victim. The wake-ups are kept in one flag, so one that falls in the same cycle as a failed pass is not lost. The queued operations need no port to pass, so the queue always drains. A replayed read returns later with its own ``rd_req_tag`` and takes a pipeline slot, so it never meets a hit on the output port.
+- **Victim selection.** Ways reserved by a fill in flight (valid or not), the way that the operation in S3 writes when it is in the same set, and a way that may hold the line of a read waiting in the read port register are skipped. The operation in S3 writes its way when it is a write hit, an allocation (zero allocations included) or an install, and its data write reaches the macro at the edge at which the victim's data is read for its spill. A replaying pass writes nothing and blocks no way. Of the others, an invalid way is taken first, then a way of a space that the top flags over its threshold, then the oldest. A line in a spill buffer needs no blocking, because any access to it matches the busy spill entry. When every way is blocked the miss replays.
 - **Message stream.** Spills and done messages wait in one queue in the order of their outcomes, and fill reads in a second queue. Each message is formed from the two heads in the request beat format and leaves through a one-entry output register, so every ``up_*`` output starts at a flip-flop. The oldest fill read rides on the next spill beat, or goes alone when no spill is queued. A fill read can therefore pass queued spill beats of other lines, which keeps its entry from waiting behind a backlog of dirty victims. It never passes a spill of its own line, because a miss on a line still in a spill buffer replays until that spill's second beat is in the output register. A done message waits for every message queued before it.
 - **Fill install.** The bank registers every fill beat as it arrives, one cycle after the beat leaves the register before its station. The install enters S1 in the cycle in which the last beat is in that input register, and takes the beat from there. It writes only the lanes that were invalid when the fill was taken, so the written lanes of an incomplete line are kept, and it returns the read that waits for the fill.
 - **Walker.** It clears the 128 tag entries after a reset in 32 cycles, writing all four tag macros at once. A release command closes both operand ports at once, and they stay closed until the top sends ``dn_release_end`` after the drop has been accepted. The walk runs inside that window. The walker waits 3 cycles after the command, so that every operation accepted before it holds its entries, and then until no fill, spill or replay entry holds a line of the owner. It then reads every set, invalidates the owner's lines without a spill, clears the filter bit and sends ``up_done``.
@@ -124,7 +124,7 @@ Top
 - **Arbiter.** At the centre of the south band. Each chain ends in a two-entry input slice with a registered ready, so ``nl_req_ready`` reaches only the centre. The arbiter keeps each bank's order, forms the fill id ``{bank, entry}`` and drives the request channel. A message that carries a fill read and no spill may be moved into a hold register and sent in the same beat as a later spill-only beat of another bank. Spill beats of other banks may pass the held read, because their lines differ, but later messages of its own bank wait behind it. A fill goes alone only when no spill is waiting. Done messages are recorded in a mask and not sent.
 - **Next-level interface.** A request beat carries an optional spill beat with its lane mask and an optional fill read, or a drop of one (space, owner). The response channel carries 256-bit fill beats with id and beat index. One fill and one spill every two cycles fill both channels.
 - **Occupancy counters.** One 11-bit count of valid lines per space, each with a threshold register. A space above its threshold is flagged to every bank.
-- **Release.** A write to ``RELEASE`` sends (space, owner) to every bank. The arbiter sends the drop once it has taken all eight ``up_done`` messages, sent every message that was ahead of them and emptied its hold register. When the next level accepts the drop, ``STATUS.DONE`` is set and every bank receives ``dn_release_end``.
+- **Release.** A write to ``RELEASE`` sends (space, owner) to every bank once the walk after a ``clk`` reset has ended. A write during the walk is held until then, with ``BUSY`` set. The arbiter sends the drop once it has taken all eight ``up_done`` messages, sent every message that was ahead of them and emptied its hold register. When the next level accepts the drop, ``STATUS.DONE`` is set and every bank receives ``dn_release_end``.
 - **Registers and AHB bridge.** The AHB-Lite slave in the ``hclk`` domain is a thin bridge. All registers live in the ``clk`` domain, and each access crosses by a four-phase request and acknowledge with two-flop synchronizers and held data.
 
 Life of a line
@@ -160,7 +160,7 @@ A line is installed only on its first use in the bank, and what that costs depen
      - dropped without traffic
      - dropped without traffic
 
-A read of a present and complete line is not a hit while an earlier request to the line waits in the replay queue. Such a read joins the queue behind that request, and the request can stay there, behind a head parked for a spill entry, after the line's own fill has been installed.
+A read of a present and complete line is not a hit while an earlier request to the line waits in the replay queue. Such a read joins the queue behind that request, and the request can stay there after the line's own fill has been installed, until it reaches the head.
 
 The bit is cleared only by a release or a reset, which also remove every line of the owner, so apart from a request that races a release an incomplete line exists only while the bit is set. Note that a read that installs a zero line can still evict a dirty victim, and that spill is ordinary victim traffic.
 
@@ -169,7 +169,7 @@ A release discards the owner's lines in the bank and at the next level. The walk
 Ordering
 --------
 
-The outcomes at the operand ports are given in the interface document, section Outcome of requests to one line. Requests to one line take effect in acceptance order, and a read and a write to one line accepted in the same cycle have a free order. While the head of the replay queue waits for a spill entry alone, reads of other lines may pass every queued operation. Every port operation was accepted after every operation in the replay queue, and one whose line matches a queued operation joins the queue behind it, so operations of one line still pass S2 in acceptance order. The next level's part is in the sections Order of the pool's requests and Duties of the next level. In short:
+The outcomes at the operand ports are given in the interface document, section Outcome of requests to one line. Requests to one line take effect in acceptance order, and a read and a write to one line accepted in the same cycle have a free order. Both ports stay closed while the replay queue holds an operation. The port operations that were inside the bank when an operation entered the queue, at most three, pass S2 before the queued ones. One whose line matches a queued operation joins the queue behind it, so operations of one line pass S2 in acceptance order, while one of another line may complete first. The next level's part is in the sections Order of the pool's requests and Duties of the next level. In short:
 
 - A bank's order is the order in which its messages leave ``up_*``, and the stations and the arbiter keep it. Spills and done messages leave in the order of their outcomes, and a fill read may pass queued spills of other lines.
 - A fill read never overtakes an earlier spill of its own line. A miss on a line that is still in the spill buffer replays until the spill's second beat has been loaded into the output register, and when a spill and a fill read share a beat, the next level applies the spill write first.
@@ -287,14 +287,14 @@ Spread over eight banks, 0.5 fills per cycle is one fill every 16 cycles per ban
 
 Bank 3 needs 26 cycles. Two entries cover 32 cycles, which leaves bank 0 no time for queueing on channels that run at 100%. Three cover 48, which leaves it 16 cycles (15 with a spill), and ``LINE_BUFFERS`` is 3. For another next level that answers in ``L`` cycles, bank 0 holds an entry for ``L`` + 16 cycles before queueing.
 
-We ran the miss workload and the copy workload at both counts (run line_buffers, on the RTL with the release end). The miss workload reads lines with dirty victims, and the copy reads lines with clean victims while it writes lines with dirty ones.
+We ran the miss workload and the bench's ``copy`` run at both counts (run line_buffers). The miss workload reads lines with dirty victims.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LINE_BUFFERS``
      - misses, fills / spills per kcycle
-     - copy, fills / spills per kcycle
+     - ``copy`` run, fills / spills per kcycle
    * - 2
      - 444 / 444
      - 395 / 500
@@ -304,49 +304,9 @@ We ran the miss workload and the copy workload at both counts (run line_buffers,
 
 At two entries the miss workload fails, and 3 request beats in its window carry a fill read without spill data. At three it meets the 500 of this specification with spill data in every beat. This confirms 3.
 
-The copy workload fell short at three entries. Its spills need exactly the eighth of the request channel that each bank gets, so every fill read must ride on a spill beat, and the fill entries are not the limit (an entry stays free for 8 to 21 cycles between fills). The read misses reached the banks too slowly, because while a write miss waited in the replay queue for a spill entry both ports of its bank stayed closed, and the reads behind it waited too.
+The copy as this specification defines it has every read miss on a clean victim and every write miss on a dirty one. Its spills then need exactly the eighth of the request channel that each bank gets, and every fill read must ride on a spill beat. The bench run that makes this workload (``copy_clean``, Verification, section Throughput figures) reaches 502 fills and 500 spills per 1,000 cycles at three entries, with spill data in every beat of its window (run copy_clean). The channel holds the spills at 500, so the margin is small.
 
-The bank therefore keeps its read port open while the head of the replay queue waits for a spill entry alone (section Bank, Replay queue). We count one bank in the copy workload, with one write and one read every 16 cycles. The three spill entries stay busy and one is freed every 16 cycles. The write port opens only while the queue is empty, which lets up to three writes in (the one that parks and two that were inside the bank behind it), so the queue usually holds one to three writes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - read port closed, per freed spill entry
-     - cycles
-   * - wake-up of the parked head to its pass and pop, plus one
-     - 2 to 4
-   * - pass of the next queued write, which starts without ``spill_wait`` and parks after it
-     - 2 to 5
-   * - or instead, a write that enters the empty queue and parks at once
-     - 1
-   * - the fill install of the read
-     - 1 to 2
-   * - total
-     - 4 to 11
-
-The read port is therefore open for 5 to 12 of every 16 cycles, and a read is needed once in 16, so the port is not the limit. The fill entries are. An entry is held from the miss in S2 until its install, which is the 32 to 33 cycles of the table above for bank 0 plus up to 8 cycles of waiting for the bank's next spill beat, 32 to 41 in all. An entry freed while the read port is closed stays idle until the next read reaches S2, which can take most of a closed stretch. A read that finds no fill entry joins the queue behind the parked write and cannot take an entry freed meanwhile, so that entry can stay idle until the write has left, up to about 16 cycles. With four operations queued the read port stays closed until the head leaves. The worst case of hold and idle time is therefore beyond the 48 cycles that three entries cover, while the mean, at about 4 cycles of waiting for a spill beat and a few idle cycles, is about 40.
-
-The count does not show 500 fills per 1,000 cycles. We expect it only where a bench run on RTL with the open read port measures it. If that run falls short, a fourth line buffer per bank (``LINE_BUFFERS`` 4 covers 64 cycles, at 1,157 flip-flops a bank) or a deeper replay queue, which keeps the read port open when reads wait for fill entries, would be the next step. Neither is part of this specification. The rule also changes the miss workload, because a port read with a dirty victim now replays behind any queued operation and a read at the head can park, so its 502 fills per 1,000 cycles must be measured again on that RTL. The figures in the table above are those of the RTL that closes both ports.
-
-The bench measured both workloads on a trial of the RTL with the open read port (run rtl_rule, with the testbench at the pool level and at the bank level, which gave the same figures; the trial's RTL is kept as runs/rtl_rule.patch and is not in rtl/).
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``LINE_BUFFERS``
-     - misses, fills / spills per kcycle
-     - copy, fills / spills per kcycle
-   * - 3
-     - 495 / 500
-     - 463 / 500
-
-Neither workload reaches 500 fills per 1,000 cycles, and the copy run fails. We traced the outcomes and the fill entries of every bank in the copy window of the same bench run. The request channel carries a spill beat in every cycle of the window, so the copy can go no faster than its spills. Of the window's 496 spills, 126 are of lines that the warm-up wrote before the copy began. In the window 459 reads and 459 writes of the copy completed in S2, so each copied line needed 1.08 spills. The reads do not keep to clean victims either: 225 of the 459 reads evicted a dirty line, and 188 writes a clean one. A trace of the same bench on the RTL that closes both ports shows the same mix (245 of 464 reads with a dirty victim). The fill entries are held 36 to 53 cycles per fill, against the 32 to 41 counted above, and all three entries of a bank are busy in 52 to 76% of the cycles. The four banks farthest from the centre (0, 1, 6 and 7) take 47 to 50 fills in the window and the others 65 to 67, against the 62.5 per bank that 500 needs.
-
-The miss workload falls from 502 to 495. We traced it as well, on both RTLs. Its fill entries are all busy in 85% of the bank cycles of the window with either RTL, and an entry is held about 45 cycles per fill. The fills taken in S2 in the window differ little (496 on the new RTL, 498 on the old).
-
-The trial is not adopted, because it takes the miss workload below the specification's 500 and does not bring the copy to it. The copy's limit is the spill traffic of its own read victims and of the warm-up lines, not the closed ports, so the rule's premise in this section does not hold for this workload. The RTL keeps closing both ports, the spill_wait run fails on it, and both stand in the pending list.
-
-A bench run that makes the copy as defined here, with every read miss on a clean victim and every write miss on a dirty one (``copy_clean``, Verification, section Throughput figures), reaches 502 fills and 500 spills per 1,000 cycles on the RTL that closes both ports (run copy_clean). The copy target is therefore met by the frozen RTL, and the open read port is not needed for it. Whether the replay rule above is kept, with RTL still to be written for it, or the rule of the frozen RTL is restored is open.
+The bench's ``copy`` run falls short at 470 fills because of its own spill traffic. Its reads and writes walk the same sets, so its reads also evict dirty lines (245 of the 464 reads in its window, run rtl_rule) and lines of its warm-up are spilled inside the window. The request channel carries a spill beat in every cycle of the window, and these extra spills take beats that the fill reads would need.
 
 On hits the workload run reaches 8,000 lines per 1,000 cycles with a longest read hit of 5 cycles (Verification, section Results).
 
@@ -761,9 +721,9 @@ Model checking
 The next-level protocol and the bank's pipeline were checked in two small Murphi models before the bank's miss path was written. ``make model`` runs both with Rumur, outside CI. The chapter Protocol models gives their sizes, their properties and what each leaves out.
 
 - The message model holds two banks with one way, one fill entry and one spill entry each, their spill and fill queues, the arbiter with its hold register, pairing, done count and drop, a next level with stalls, lane merges and fill beats in either order, and one release. It checks ownership of lines, the data of every read, the order at the next level, unexpected messages and that traffic always drains.
-- The pipeline model holds one bank cycle by cycle: one set of two ways with lane-valid bits and ages, both port registers with registered readies, S1 to S3 with forwarding and the install merge, one fill and one spill entry, the replay queue of four with its spill wait and ``behind`` bits, and a release step. Runs take up to four port operations from four start states. It checks one way per line, that a read returns the last write, that no posted write is lost, acceptance order, ages, deadlock, and that a head accepted behind the queue keeps both ports closed.
+- The pipeline model holds one bank cycle by cycle: one set of two ways with lane-valid bits and ages, both port registers with registered readies, S1 to S3 with forwarding and the install merge, one fill and one spill entry, the replay queue of four, and a release step. Runs take up to four port operations from four start states. It checks one way per line, that a read returns the last write, that no posted write is lost, acceptance order, ages and deadlock. Its replay queue does not follow the RTL's rule (the chapter Protocol models gives the model's), so the RTL's replay rule is checked by the testbench alone.
 
-Both pass (run copy_rule). The message model reached 1,585,574 states and the pipeline model, with the spill wait and the ``behind`` bits of the replay queue and a fourth start state, 29,404,460, each with no error and no deadlock. Nine variants with one fault each were also run, and every fault was found (Protocol models, section What was found).
+Both pass (run copy_rule). The message model reached 1,585,574 states and the pipeline model 29,404,460, each with no error and no deadlock. Nine variants with one fault each were also run, and every fault was found (Protocol models, section What was found).
 
 Writing the models fixed these points, which this specification now states:
 
@@ -772,7 +732,6 @@ Writing the models fixed these points, which this specification now states:
 - Among several invalid ways that are not blocked, the oldest is taken, so the choice is unique.
 - The replay queue of four is exactly enough because S1 has no register of its own. A retiming register between the port registers and S2 would need a fifth entry.
 - A fill install and a spill leaving both set the replay queue's wake-up flag in the cycle in which they happen, whatever the outcome of a pass in that cycle. Without it the bank deadlocks.
-- Only a head of the replay queue that was accepted while the queue was empty may park, and an operation that enters the empty queue may clear the wake-up flag as long as a wake-up in the same cycle is kept.
 - While the arbiter holds a bank's fill read, that bank's later messages wait. The held read pairs only with another bank's spill beat that carries no fill read.
 - The drop waits until every bank's done has been taken and the hold register is empty.
 - A miss on a line whose spill is still in the bank replays until the spill's second beat has left. This is needed because fill reads pass queued spills.
