@@ -29,8 +29,8 @@ Every port that connects to exactly one bank pin is placed on the die edge strai
      - centre of the edge
    * - ``rst_n``
      - south
-     - 0.384 um west of ``clk``
-   * - ``nl_rsp_*``, then ``hclk``, ``hresetn`` and the other ``h*``
+     - 0.576 um west of the centre (four pin steps of three M5 tracks)
+   * - ``nl_rsp_*``, then the ``h*`` ports, ``hclk`` and ``hresetn`` among them
      - south
      - west of the centre, in that order outwards
    * - ``nl_req_*``, then ``scan_en``, ``test_mode`` and the pairs ``scan_in[35]``, ``scan_out[35]`` and ``scan_in[39]``, ``scan_out[39]``
@@ -40,12 +40,12 @@ Every port that connects to exactly one bank pin is placed on the die edge strai
      - south
      - below channel ``c``, between banks ``c`` and ``c+1``
 
-The operand slices hold 1,141 pins per bank (9,128 in all) at every other M5 track. With the banks' 64 scan pins, 9,192 ports sit on bank pins (top_place). The LEF gives every pin's exact place and layer. The pool routes its signals on M1 to M7, and its supply grid takes M8 and M9.
+The pins at the centre stand three M5 tracks apart. A pin that would fall within 0.25 um of a pair of M5 supply straps is moved east one track at a time until it is clear, and the table gives the places before that shift. The operand slices hold 1,141 pins per bank (9,128 in all) at every other M5 track. With the banks' 64 scan pins, 9,192 ports sit on bank pins (top_place). The LEF gives every pin's exact place and layer. The pool routes its signals on M1 to M7, and its supply grid takes M8 and M9.
 
 Supplies and IR drop
 --------------------
 
-The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, about 208 for each net, 1.2 um wide, running the full height of the block in pairs on a pitch of 5.4 um with 1.5 um between a ``VDD`` and a ``VSS`` strap (flow of commit ``51891af``, top_pdn_b; the top of record, top_route_h, still has the earlier straps of 1.6 um on 21.6 um). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps (every 2.16 um over the banks), and M5 and M6 in the band.
+The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, about 208 for each net, 1.2 um wide, running the full height of the block in pairs on a pitch of 5.4 um with 1.5 um between a ``VDD`` and a ``VSS`` strap (top_pdn_b, routed in the top of record, top_route_v). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps (every 2.16 um over the banks), and M5 and M6 in the band.
 
 The specification allows 3% of static drop per rail from the M9 pins to any cell, shared between the levels. The chip's own drop down to M9 comes on top of it.
 
@@ -58,14 +58,16 @@ The specification allows 3% of static drop per rail from the M9 pins to any cell
      - run
    * - inside a bank
      - 1% (6.3 mV)
-     - 0.68% on ``VSS``, 0.60% on ``VDD``
-     - bank_signoff_p2
+     - met; the run's record gives no figure
+     - bank_signoff_z
    * - top grid, with the banks
      - 2% (12.6 mV)
-     - 6.32% on ``VDD``, 6.24% on ``VSS``, at the banks' centres, with ideal supplies at the M9 pins; open. With the grid of commit ``51891af`` the same analysis read 1.18% and 0.73% on top_route_k's layout regridded, not yet on a top routed with it
-     - top_signoff_h, top_pdn_b
+     - 1.18% on ``VDD``, 0.80% on ``VSS``, met, with ideal supplies at the M9 pins
+     - top_signoff_v
 
-Power at TT is 112.9 mW for a bank (bank_signoff_p2) and 907.7 mW for the pool with its eight banks (top_signoff_h). Both rest on the register files' own figures, so they are estimates.
+The top's figure was taken on the views of bank_eco_u, not of the bank of record. The last bank whose own drop is recorded read 0.68% on ``VSS`` and 0.60% on ``VDD`` (bank_signoff_p2).
+
+Power at TT is 113.1 mW for a bank (bank_signoff_z). The top's sign-off run gives 911.2 mW for the pool with its eight banks (top_signoff_v). Both rest on the register files' own figures, so they are estimates.
 
 Clocks and latency
 ------------------
@@ -92,19 +94,19 @@ The Liberty views give the insertion delay from the clock pin to the earliest an
      - FF earliest / latest
      - views of run
    * - bank ``clk``
-     - 250.3 / 406.3 ps
-     - 157.9 / 243.5 ps
-     - bank_eco_p2
+     - not recorded; midpoint 328.3 ps
+     - not recorded; midpoint 223.1 ps
+     - bank_z, as read by top_z
    * - top ``clk``
-     - 665.5 / 531.5 ps
-     - 437.0 / 370.4 ps
-     - top_route_k
+     - not measured
+     - not measured
+     - none
    * - top ``hclk``
-     - 34.6 / 38.3 ps
-     - 24.0 / 26.8 ps
-     - top_route_k
+     - not measured
+     - not measured
+     - none
 
-The top's views exist only for top_route_k, which is not the top of record. The top of record (top_route_h) has no views, so its latency is not measured. In top_route_k's views the earliest ``clk`` figure lies above the latest at both corners. We have not found why, so the top's ``clk`` latency must not be used until it is explained.
+The bank's figures are the midpoint of the earliest and latest register clock in the views of the bank of record, as the top's tree stage read them. No record gives the two ends. The top of record (top_route_v) has no views, and its databases were lost, so no run gives the top's latency.
 
 The bank's latency grew by 40 ps at SS and 19 ps at FF from its views after global route to the final ones (top_route_k), so only views of a final database are handed over.
 
@@ -192,13 +194,13 @@ The design has full scan with muxed flops (``SDFHx1``) and 40 chains, each withi
      - length
      - run
    * - bank, four per bank
-     - 3,010 and 3,011 flops, 3,267 shift cycles in the check
-     - bank_eco_p2
+     - 3,011 flops, 3,267 shift cycles in the check
+     - bank_eco_u
    * - top, eight
      - at most 1,455 flops, 1,711 shift cycles in the check
-     - top_route_k
+     - top_route_f
 
-The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
+No record gives the chain lengths of the levels of record (bank_z, top_route_v), so the table gives the last ones counted. The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
 
 ``scan_en`` is held by case analysis in both modes, so its delay is not timed. Its buffer string to the far station took 8.8 ns in a placement that timed it (top_scan_enable), so the tester must leave at least that long after changing ``scan_en`` before the next clock edge. On the routed top it has not been measured.
 
@@ -246,6 +248,8 @@ At chip level the pool is timed by its own Liberty. A view with several corners 
 Open items
 ----------
 
+The runs of record are bank_signoff_z on bank_z and top_signoff_v on top_route_v. The top of record was routed on the views of bank_eco_u, and no top has been routed on bank_z's views. Every timing figure below is an estimate.
+
 .. list-table::
    :header-rows: 1
 
@@ -253,20 +257,29 @@ Open items
      - so far
      - run
    * - setup at SS
-     - bank -37.9 ps on 116 endpoints, top -34.7 ps on 23 endpoints (estimates)
-     - bank_signoff_p2, top_signoff_h
+     - bank -24.6 ps on 215 endpoints, top -77.7 ps on 174 endpoints
+     - bank_signoff_z, top_signoff_v
    * - hold at SS and FF
-     - bank -0.05 ps at FF on 1 endpoint, top -92.2 ps at SS on up to 5,943 endpoints (estimates)
-     - bank_signoff_p2, top_signoff_h
+     - bank met (+2.3 ps at worst); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
+     - bank_signoff_z, top_signoff_v
+   * - port-register skew at SS, against 47.2 ps
+     - bank 72.7 ps on 480 of 12,043 port registers; top met
+     - bank_signoff_z, top_audit_v
+   * - slew at SS, against 320 ps
+     - top 10,766 pins over, nearly all on one unbuffered ``scan_en`` net; bank met
+     - top_signoff_v, bank_signoff_z
+   * - clock-pin slew at TT, against 60 ps
+     - top 168.2 ps on 20 of 10,233 pins; bank met
+     - top_audit_v, bank_signoff_z
+   * - flat timing across the hierarchy
+     - setup -280.8 ps at SS, hold -56.9 ps at FF, on top_route_v with bank_eco_u
+     - flat_v
    * - top ``clk`` latency, per corner
-     - not measured on the top of record; the views of top_route_k are inconsistent
-     - top_route_k
-   * - static IR drop of the top's grid
-     - 6.32% on ``VDD`` against 2%
-     - top_signoff_h
+     - not measured; the top of record has no views
+     - none
    * - ``scan_en`` settling on the routed top
      - not measured; 8.8 ns in a placement
      - top_scan_enable
    * - hand-off views of the levels of record
-     - not written; the bank's part tried on bank_eco_p2
+     - not written; the top's databases are lost, and the bank's part was tried on bank_eco_p2
      -
