@@ -151,9 +151,9 @@ The ``misses`` and ``copy`` runs print their throughput as figures. The sign-off
 - ``bench_copy_fill_lines_per_kcycle`` and ``bench_copy_spill_lines_per_kcycle`` (``copy``)
 - ``bench_copy_clean_fill_lines_per_kcycle`` and ``bench_copy_clean_spill_lines_per_kcycle`` (``copy_clean``)
 
-The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, because the specification now gives a rule for the bank (the open read port behind a write that waits for a spill entry) from which 500 is expected. The RTL does not have that rule, so ``copy`` and ``spill_wait`` fail, and the mutant and coverage checks, which need every run to pass with no mutant on, cannot run. A trial of the rule's RTL (run rtl_rule, not adopted) passed ``spill_wait`` and reached 463 fills per kcycle in ``copy`` and 495 in ``misses``. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
+The ``misses`` run does not fail on its figures. The ``copy`` run also fails when its fills are below 500, and it reaches 470 (the specification, section Throughput, gives the cause). ``spill_wait`` fails as well, because the bank keeps both ports closed while a write waits in the replay queue. With these two failing, the mutant and coverage checks, which need every run to pass with no mutant on, cannot run. Both throughput runs still fail on every functional error and on a request beat without spill data in their windows. ``scripts/line_buffers.sh`` reads the copy shortfall as a figure, because its message starts with ``throughput:``.
 
-The ``copy`` run does not make the workload that it is named for. Its reads and writes walk the same sets, so a trace found 225 of its 459 reads in the window evicting a dirty line, and 126 of its 496 spills were of warm-up lines (run rtl_rule). ``copy_clean`` keeps the two apart and checks that it does. On the RTL that closes both ports it gives 502 fills and 500 spills per kcycle with no read miss on a dirty victim and no write miss on a clean one, at the pool level and at the bank level, with seeds 1 to 8 (run copy_clean). ``copy`` stays in the bench as a listed miss at 470. Its premise check was seen to fail on three scratch copies of the bench: with the read and write sets overlapped (575 reads and 618 writes in shared sets), with the two warm-ups swapped (407 dirty read victims, 512 clean write victims) and with each write line reused. The bench now has 12 runs, which is the most that the sign-off tool takes.
+The ``copy`` run does not make the workload that it is named for. Its reads and writes walk the same sets, so a trace found 245 of its 464 reads in the window evicting a dirty line (run rtl_rule). ``copy_clean`` keeps the two apart and checks that it does. On the RTL it gives 502 fills and 500 spills per kcycle with no read miss on a dirty victim and no write miss on a clean one, at the pool level and at the bank level, with seeds 1 to 8 (run copy_clean). ``copy`` stays in the bench as a listed miss at 470. Its premise check was seen to fail on three scratch copies of the bench: with the read and write sets overlapped (575 reads and 618 writes in shared sets), with the two warm-ups swapped (407 dirty read victims, 512 clean write victims) and with each write line reused. The bench now has 12 runs, which is the most that the sign-off tool takes.
 
 Cases from the protocol models
 ------------------------------
@@ -228,7 +228,7 @@ These cases were added for mutants that the runs above let survive. Each one che
      - The owner spills a line in every bank. The bench gives 128 new lines per bank, four in every set, a value in the model and at the next level. Each line is written with its own partial mask, which must send no fill read, and then read. The refill must merge the next level's data into exactly the lanes left unwritten. The lines have random bits above bit 15.
    * - fill entries
      - ``zero``
-     - Three reads of one bank take fill entries 0 to 2 behind held fills. In three rounds the fills return one at a time, 20 cycles apart, and the cycles from the last fill beat at ``nl_rsp`` to ``rd_rsp_valid`` must be the same for every entry of a bank (the bank chapter gives three cycles from the bank's last fill beat). In three more rounds a bank's three fills return together, interleaved in random order, while the bank takes four writes that delay the installs.
+     - Three reads of one bank take fill entries 0 to 2 behind held fills. In three rounds the fills return one at a time, 20 cycles apart, and the cycles from the last fill beat at ``nl_rsp`` to ``rd_rsp_valid`` must be the same for every entry of a bank (the bank chapter gives 4 cycles from the last ``dn_fill_valid``). In three more rounds a bank's three fills return together, interleaved in random order, while the bank takes four writes that delay the installs.
    * - evictions and the full walk
      - ``release``
      - Six lines in one set of every bank must leave ``OCCUPANCY`` four lines per bank higher. A line with a random mask in every set of every bank must add exactly 256 lines. Both owners are released. The second owner's 256 lines must then read zero, which allocates them again, and releasing that owner once more brings ``OCCUPANCY`` back.
@@ -285,11 +285,11 @@ In a scratch build with ``--x-initial unique`` every run passes from a start of 
 
 The figures do not change with the seed, because the throughput runs draw only their data. In the miss window the request channel was never idle and every beat carried spill data, 498 of them without a fill read.
 
-In the copy window the request channel was never idle and every beat carried spill data, but only 470 carried a fill read, against the 500 that the specification's limit needs. The banks offer their read misses too slowly, as the top chapter explains in its section Latencies. The goal on ``bench_copy_fill_lines_per_kcycle`` failed while the run passed.
+In the copy window the request channel was never idle and every beat carried spill data, but only 470 carried a fill read, against the 500 that the specification's limit needs. The specification, section Throughput, gives the cause. The goal on ``bench_copy_fill_lines_per_kcycle`` failed while the run passed.
 
-On the same RTL, in a sign-off run of the bench at the top level (run copy_spec, seed 1), the other nine runs pass and ``copy`` now fails with ``throughput: 470 fills per kcycle in the copy window, below 500`` (530 of its 1,000 spill beats carried no fill read). ``spill_wait`` fails in every bank with ``took 0 of 8 reads in 40 cycles behind a write that waits for a spill entry``, because that RTL closes both ports while the replay queue holds an operation. In that run every bank did leave writes waiting at the port, no read returned wrong data, and no read hit took more than 5 cycles. Both failures are expected until the RTL keeps the read port open. The eleven runs took 3.8 s together.
+On the same RTL, in a sign-off run of the bench at the top level (run copy_spec, seed 1), the other nine runs pass and ``copy`` now fails with ``throughput: 470 fills per kcycle in the copy window, below 500`` (530 of its 1,000 spill beats carried no fill read). ``spill_wait`` fails in every bank with ``took 0 of 8 reads in 40 cycles behind a write that waits for a spill entry``, because the bank closes both ports while the replay queue holds an operation. In that run every bank did leave writes waiting at the port, no read returned wrong data, and no read hit took more than 5 cycles. The eleven runs took 3.8 s together.
 
-With the residency rules for requests that may wait in the replay queue, the same bench on the same RTL (run copy_rule, seed 1) gives the same result: 13 of its 15 items pass, ``copy`` fails at 470 fills per kcycle and ``spill_wait`` with 0 of 8 reads taken in bank 0, and the hit workload still counts every read as a hit (8,000 lines per kcycle, longest read hit 5 cycles). The new rules count 18 fewer reads as hits in ``hazards`` (532 of 1,137 against 550 in run copy_spec) and one fewer in each of ``clk_reset``, ``hclk_reset`` and ``random``. On that RTL no request can wait behind a parked head, so those reads were hits there and are now checked for data alone. No run has met the case that the rules are for.
+With the residency rules for requests that may wait in the replay queue, the same bench on the same RTL (run copy_rule, seed 1) gives the same result: 13 of its 15 items pass, ``copy`` fails at 470 fills per kcycle and ``spill_wait`` with 0 of 8 reads taken in bank 0, and the hit workload still counts every read as a hit (8,000 lines per kcycle, longest read hit 5 cycles). The new rules count 18 fewer reads as hits in ``hazards`` (532 of 1,137 against 550 in run copy_spec) and one fewer in each of ``clk_reset``, ``hclk_reset`` and ``random``, and those reads are checked for data alone.
 
 The station shares are not an eighth each. The top chapter (section Outbound messages) expects a quarter of each chain for every bank under full load, but with every bank's message queue full the end banks of both chains sent 43 or 44 spill beats in 400 cycles and the inner banks 56 to 58. The likely cause is the credits. A bank sends only while it holds one of its two credits, and the credits of the end banks take longer to come back, so their stations seldom see both inputs valid and the counter decides few grants. The run therefore checks only that no bank falls below half an eighth (25 beats).
 
@@ -480,7 +480,7 @@ Limits of the bench
 - The directed cases see the bank's internal events (parking, ``up_done``, the wake-up) only through the ports, the ordering at the next level and the RTL's assertions.
 - That each outbound message reaches ``nl_req`` exactly once is checked through its effects (spill beat pairs, fill ids, data and unanswered reads), not message by message.
 - The copy's source lines were never written, so its fills return zeros. The 500 lines per kcycle of the miss run is judged as a sign-off goal, and that of the copy run by the bench as well.
-- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it is written for the open read port, so it fails on the current RTL. It passed only on the trial RTL of run rtl_rule, which was not adopted. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench. Nor is a read of a line whose fill has been installed while a later read of it waits behind a parked head, which must not be counted as a hit, nor a stream of read misses with dirty victims behind a parked head, after which the write port must open again.
+- ``spill_wait`` finds the waiting write through the ports, as the last write taken while the channel is held. It does not see the replay queue, and it fails on the RTL, whose ports stay closed while the write waits. The pipeline model's case of a write accepted one cycle behind a read that waits for a spill entry (Protocol models, section Counterexamples) is not run by the bench.
 - ``OCCUPANCY`` is compared where no set has overflowed, after evictions in one set of every bank and after releases. The victim preference of flagged spaces is observed in one set of one bank.
 - The station shares are checked only against starvation (half an eighth), because the RTL does not share the request channel equally (see `Results`_).
 - Which beat carries a fill read is checked in one directed case of ``hazards`` (a new fill read must leave with beat 0 of a waiting spill), and nowhere else.
