@@ -82,7 +82,7 @@ S1 takes one operation per cycle in this order:
 #. a walker step
 #. the head of the replay queue
 
-Internal operations (2 to 4) go in only when both port registers are empty. To make sure that they get a slot, each of them closes the ports one cycle after it is pending. Both ports are closed:
+Internal operations (2 to 4) go in only when both port registers are empty. To make sure that they get a slot, each of them closes the ports while it is pending. Both ports are closed:
 
 - while the bank's reset is asserted and until the tag clear has ended
 - while a fill install is pending

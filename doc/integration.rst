@@ -58,7 +58,7 @@ The specification allows 3% of static drop per rail from the M9 pins to any cell
      - run
    * - inside a bank
      - 1% (6.3 mV)
-     - met; the run's record gives no figure
+     - met, with no figure in the run's record
      - bank_signoff_z
    * - top grid, with the banks
      - 2% (12.6 mV)
@@ -94,8 +94,8 @@ The Liberty views give the insertion delay from the clock pin to the earliest an
      - FF earliest / latest
      - views of run
    * - bank ``clk``
-     - not recorded; midpoint 328.3 ps
-     - not recorded; midpoint 223.1 ps
+     - midpoint 328.3 ps, ends not recorded
+     - midpoint 223.1 ps, ends not recorded
      - bank_z, as read by top_z
    * - top ``clk``
      - not measured
@@ -260,26 +260,26 @@ The runs of record are bank_signoff_z on bank_z and top_signoff_v on top_route_v
      - bank -24.6 ps on 215 endpoints, top -77.7 ps on 174 endpoints
      - bank_signoff_z, top_signoff_v
    * - hold at SS and FF
-     - bank met (+2.3 ps at worst); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
+     - bank met (+2.3 ps at worst), top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
      - bank_signoff_z, top_signoff_v
    * - port-register skew at SS, against 47.2 ps
-     - bank 72.7 ps on 480 of 12,043 port registers; top met
+     - bank 72.7 ps on 480 of 12,043 port registers, top met
      - bank_signoff_z, top_audit_v
    * - slew at SS, against 320 ps
-     - top 10,766 pins over, nearly all on one unbuffered ``scan_en`` net; bank met
+     - top 10,766 pins over, nearly all on one unbuffered ``scan_en`` net, bank met
      - top_signoff_v, bank_signoff_z
    * - clock-pin slew at TT, against 60 ps
-     - top 168.2 ps on 20 of 10,233 pins; bank met
+     - top 168.2 ps on 20 of 10,233 pins, bank met
      - top_audit_v, bank_signoff_z
    * - flat timing across the hierarchy
      - setup -280.8 ps at SS, hold -56.9 ps at FF, on top_route_v with bank_eco_u
      - flat_v
    * - top ``clk`` latency, per corner
-     - not measured; the top of record has no views
+     - not measured, since the top of record has no views
      - none
    * - ``scan_en`` settling on the routed top
      - not measured; 8.8 ns in a placement
      - top_scan_enable
    * - hand-off views of the levels of record
-     - not written; the top's databases are lost, and the bank's part was tried on bank_eco_p2
+     - not written. The top's databases are lost, and the bank's part was tried on bank_eco_p2.
      -
