@@ -20,16 +20,16 @@ Running the models
      - result
    * - messages
      - 1,585,574
-     - 296 s
+     - 152 s
      - 43 s
      - no error, no deadlock, traffic always drains, every cover hit
    * - pipeline
-     - 29,404,460
-     - 799 s
+     - 28,059,299
+     - 822 s
      - 7 s
      - no error, no deadlock, every cover hit
 
-The figures are from run copy_rule (``make -C model all faults THREADS=4``), with the open read port behind a head parked for a spill entry, the ``behind`` bits and the wake-up flag cleared at entry into the empty queue. In run copy_spec, before the ``behind`` bits and with the flag kept, the pipeline model had 29,184,251 states, and before the open read port 6,558,129 from three start states and three lines. The seeded faults are listed with their results under `What was found`_. Times are for four threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model's time includes about 160 s in which its verifier was stopped while the testbench ran. The message model spends most of its time in the liveness pass, which runs on one thread.
+The figures are from run model_s3 (``make -C model all THREADS=4``), in which a miss skips only the way that the operation in S3 writes, as the RTL does. The build times are from run copy_rule. In run copy_rule, where every pass blocked the way it named, the pipeline model had 29,404,460 states, with the open read port behind a head parked for a spill entry, the ``behind`` bits and the wake-up flag cleared at entry into the empty queue. In run copy_spec, before the ``behind`` bits and with the flag kept, the pipeline model had 29,184,251 states, and before the open read port 6,558,129 from three start states and three lines. The seeded faults are listed with their results under `What was found`_. Times are for four threads on a 15-core machine that was busy with other work, so they vary by about a third. The message model's time includes about 160 s in which its verifier was stopped while the testbench ran. The message model spends most of its time in the liveness pass, which runs on one thread.
 
 Data is tracked in a reduced form in both models. In the message model every copy of a lane is ``ZERO`` (never written), ``CURRENT`` (the last write) or ``STALE`` (any older value), and a write turns every other current copy of its lane stale. In the pipeline model a write carries one bit, at most one write in a run carries 1, and one read at a time is compared with the value it must return. A lost, stale or early value can always be exposed by choosing the write that carries 1, so both forms are exact for the data property.
 
@@ -195,6 +195,10 @@ Each seeded fault below is part of ``make -C model faults``, and the verifier mu
      - pipeline
      - 207,233
      - a read in the cycle after a write to its line returns the old lane
+   * - the way that the operation in S3 writes may be taken as a victim
+     - pipeline
+     - 1,288,612 (run model_s3)
+     - a posted write is lost (invariant ``no lost posted write``), because the victim's spill reads the macro at the edge at which the write lands
    * - no S4 copy, S2 takes the macro's output
      - pipeline
      - 409,150

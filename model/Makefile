@@ -37,12 +37,13 @@ $(BUILD)/%.pass: $(BUILD)/%
 
 # Every variant breaks one rule of the design, and its verifier must report an error.
 MESSAGE_FAULTS = drop_after_first_done fill_passes_own_spill ports_open_at_walk
-PIPELINE_FAULTS = no_forwarding no_far_bypass ports_open_at_walk short_settle queue_passed_while_spill_wait late_head_parks
+PIPELINE_FAULTS = no_forwarding victim_in_s3 no_far_bypass ports_open_at_walk short_settle queue_passed_while_spill_wait late_head_parks
 
 messages_drop_after_first_done = s/return forall b: bank_t do done_taken\[b\] end;/return exists b: bank_t do done_taken[b] end;/
 messages_fill_passes_own_spill = s/ & !in_spill_buffer(b, x);/;/
 messages_ports_open_at_walk = s/return !bank\[b\].closed$$/return !(bank[b].closed \& bank[b].walk_pending)/
 pipeline_no_forwarding = s/if s3.writes \& s3.way = w then/if false then/
+pipeline_victim_in_s3 = s/ \& !(s3.writes \& s3.way = w)//
 pipeline_no_far_bypass = s/s2_far := s3.tag_write;/s2_far := false;/
 pipeline_ports_open_at_walk = s/close := command | releasing |/close := command | walk_pending | walking |/
 pipeline_short_settle = s/SETTLE: 3;/SETTLE: 2;/

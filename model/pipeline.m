@@ -56,7 +56,6 @@ type
     kind: kind_t;                 -- IDLE when nothing happens in S3
     tag_write: boolean;           -- every operation writes its set back from S3
     tags: set_t;
-    uses_way: boolean;            -- hit, victim or install way, replays included
     way: way_t;
     writes: boolean;
     wmask: flags_t;
@@ -156,7 +155,6 @@ begin
   undefine r;
   r.kind := IDLE;
   r.tag_write := false;
-  r.uses_way := false;
   r.writes := false;
   r.respond := false;
   r.push := false;
@@ -229,7 +227,7 @@ begin
   return false;
 end;
 
--- Blocked ways are reserved ones, the way used by the operation in S3 and the way
+-- Blocked ways are reserved ones, the way that the operation in S3 writes and the way
 -- holding the line of a read that waits in its port register. Then an invalid way,
 -- then the oldest.
 function victim(t: set_t): way_find_t;
@@ -238,7 +236,7 @@ var
 begin
   best := WAYS;
   for w: way_t do
-    if !reserved(w) & !(s3.uses_way & s3.way = w)
+    if !reserved(w) & !(s3.writes & s3.way = w)
        & !(s0_read.kind = READ & t[w].valid & t[w].line = s0_read.line) then
       if best = WAYS then
         best := w;
@@ -348,7 +346,7 @@ begin
   spill[s].after_done := false;
   spill[s].line := t[w].line;
   spill[s].lane_valid := t[w].lane_valid;
-  spill[s].data := data[w];      -- no forwarding: the way in S3 is never a victim
+  spill[s].data := data[w];      -- no forwarding: the way that S3 writes is never a victim
 end;
 
 procedure take_fill(e: entry_t; x: line_t; w: way_t; lanes: flags_t; checked: boolean);
@@ -413,7 +411,6 @@ begin
     e := o.entry;
     h := fill[e].way;
     next3.kind := INSTALL;
-    next3.uses_way := true;
     next3.way := h;
     next3.writes := true;
     d := read_way(h);
@@ -447,7 +444,6 @@ begin
     end;
     if c != WAYS then
       touch(t, c);
-      next3.uses_way := true;
       next3.way := c;
     end;
 
