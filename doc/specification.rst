@@ -723,7 +723,7 @@ The next-level protocol and the bank's pipeline were checked in two small Murphi
 - The message model holds two banks with one way, one fill entry and one spill entry each, their spill and fill queues, the arbiter with its hold register, pairing, done count and drop, a next level with stalls, lane merges and fill beats in either order, and one release. It checks ownership of lines, the data of every read, the order at the next level, unexpected messages and that traffic always drains.
 - The pipeline model holds one bank cycle by cycle: one set of two ways with lane-valid bits and ages, both port registers with registered readies, S1 to S3 with forwarding and the install merge, one fill and one spill entry, the replay queue of four, and a release step. Runs take up to four port operations from four start states. It checks one way per line, that a read returns the last write, that no posted write is lost, acceptance order, ages and deadlock. Its replay queue does not follow the RTL's rule (the chapter Protocol models gives the model's), so the RTL's replay rule is checked by the testbench alone.
 
-Both pass (run copy_rule). The message model reached 1,585,574 states and the pipeline model 29,404,460, each with no error and no deadlock. Nine variants with one fault each were also run, and every fault was found (Protocol models, section What was found).
+Both pass (run model_s3). The message model reached 1,585,574 states and the pipeline model 28,059,299, each with no error and no deadlock. Ten variants with one fault each have been run, nine in run copy_rule and the one that lets the way written in S3 be a victim in run model_s3, and every fault was found (Protocol models, section What was found).
 
 Writing the models fixed these points, which this specification now states:
 

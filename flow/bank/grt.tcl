@@ -59,6 +59,10 @@ source flow/bank/split_loads.tcl
 global_route -start_incremental
 split_wide_nets
 global_route -end_incremental -allow_congestion
+
+# The new nets stay marked for an incremental update, which the placement estimate clears
+# and the global-route estimate does not. Without it the next repair stops with EST-0104.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_stage "grt after splitting wide nets"
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_gate_cloning -skip_last_gasp
