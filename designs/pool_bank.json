@@ -64,7 +64,9 @@
       "+test=copy",
       "+test=copy_clean",
       "+test=spill_wait",
-      "+test=random"
+      "+test=random",
+      "+test=free_way",
+      "+test=early_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1351,6 +1351,143 @@ module pool_tb;
     ports.log_accepts = 0;
   endtask
 
+  // VICTIM BESIDE A REPLAY
+
+  // Set X of every bank holds the dirty lines A and B and two free ways. A read of C reserves one
+  // free way for its fill, and a second operation that replays (a read or a write of C, or a read of
+  // E while every fill entry is busy) is followed by a full write of D. When the replay is in S3 as D
+  // chooses its victim, D must still take the last free way, so nothing of set X may be spilled
+  // before the fills return.
+  localparam logic [7:0] FREE_WAY_OWNER = 90;
+  localparam int         FREE_WAY_FILTER_SET = 31;
+  localparam int         FREE_WAY_GAP[BANKS] = '{0, 0, 1, 1, 1, 2, 2, 2};      // cycles from the second operation to D
+  localparam int         FREE_WAY_SECOND[BANKS] = '{0, 2, 0, 2, 1, 0, 2, 1};   // read of C, write of C, read of E
+
+  task automatic test_free_way();
+    int lines;
+    nl.latency = 40;
+    nl.latency_spread = 0;
+
+    // filter bit of the owner in every bank
+    for (int bank = 0; bank < BANKS; bank++) spill_first_line(bank, 0, FREE_WAY_OWNER, FREE_WAY_FILTER_SET);
+    wait_quiet();
+    lines = 4 * BANKS;
+
+    // Banks 0 and 1 meet a tie in both rounds, so that the read goes first at one of them.
+    for (int round = 0; round < 2; round++) begin
+      free_way_round(5 + round, 10 + 2 * round);
+      for (int bank = 0; bank < BANKS; bank++) lines += FREE_WAY_SECOND[bank] == 2 ? 6 : 4;
+    end
+    check_occupancy(0, lines);
+  endtask
+
+  task automatic free_way_round(int set, int other_set);
+    line_addr_t line[BANKS][5];   // A, B, C, D, E
+    line_addr_t other[BANKS][2];
+    longint     start;
+    longint     second;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 5; way++)
+        line[bank][way] = line_address(0, FREE_WAY_OWNER, set_line(bank, FREE_WAY_OWNER, set, way));
+      for (int index = 0; index < 2; index++)
+        other[bank][index] = line_address(0, FREE_WAY_OWNER, set_line(bank, FREE_WAY_OWNER, other_set + index, 0));
+      ports.write_line(line[bank][0], 16'hffff, random_line());
+      ports.write_line(line[bank][1], 16'hffff, random_line());
+    end
+    wait_quiet();
+
+    // C reserves a way, the second operation replays, D follows it
+    ports.clear_accept_log();
+    ports.log_accepts = 1;
+    start = cycle + 4;
+    second = start + 6;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ports.read_line(line[bank][2], start);
+      case (FREE_WAY_SECOND[bank])
+        0: ports.read_line(line[bank][2], second);
+        1: ports.write_line(line[bank][2], 16'h0ff0, random_line(), second);
+        default: begin
+          ports.read_line(other[bank][0], start + 1);
+          ports.read_line(other[bank][1], start + 2);
+          ports.read_line(line[bank][4], second);
+        end
+      endcase
+      ports.write_line(line[bank][3], 16'hffff, random_line(), second + FREE_WAY_GAP[bank]);
+    end
+    wait_quiet();
+    ports.log_accepts = 0;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      longint expected_reads[$];
+      longint expected_writes[$];
+      longint returned;
+      bit     taken;
+      string  name;
+
+      // accepted as offered
+      expected_reads.push_back(start);
+      if (FREE_WAY_SECOND[bank] == 2) begin
+        expected_reads.push_back(start + 1);
+        expected_reads.push_back(start + 2);
+      end
+      if (FREE_WAY_SECOND[bank] == 1) expected_writes.push_back(second);
+      else expected_reads.push_back(second);
+      expected_writes.push_back(second + FREE_WAY_GAP[bank]);
+      taken = ports.read_accept_log[bank].size() == expected_reads.size() &&
+              ports.write_accept_log[bank].size() == expected_writes.size();
+      foreach (expected_reads[index])
+        if (taken && ports.read_accept_log[bank][index] != expected_reads[index]) taken = 0;
+      foreach (expected_writes[index])
+        if (taken && ports.write_accept_log[bank][index] != expected_writes[index]) taken = 0;
+      if (!taken) begin
+        fail($sformatf("bank %0d: set %0d requests not taken as offered from cycle %0d", bank, set, start));
+        continue;
+      end
+
+      // premises
+      if (!nl.fill_read_cycle.exists(line[bank][2]) || nl.fill_read_cycle[line[bank][2]] < start) begin
+        fail($sformatf("bank %0d: the read of %s sent no fill read", bank, describe(line[bank][2])));
+        continue;
+      end
+      if (!nl.fill_return_cycle.exists(line[bank][2])) begin
+        fail($sformatf("bank %0d: the fill of %s never returned", bank, describe(line[bank][2])));
+        continue;
+      end
+      returned = nl.fill_return_cycle[line[bank][2]];
+      if (FREE_WAY_SECOND[bank] == 2) begin
+        for (int index = 0; index < 2; index++)
+          if (!nl.fill_read_cycle.exists(other[bank][index]) || nl.fill_read_cycle[other[bank][index]] < start ||
+              !nl.fill_return_cycle.exists(other[bank][index]))
+            fail($sformatf("bank %0d: the read of %s sent no fill read", bank, describe(other[bank][index])));
+          else if (nl.fill_return_cycle[other[bank][index]] < returned)
+            returned = nl.fill_return_cycle[other[bank][index]];
+        if (nl.fill_read_cycle.exists(line[bank][4]) && nl.fill_read_cycle[line[bank][4]] < returned)
+          fail($sformatf("bank %0d: the read of %s found a free fill entry", bank, describe(line[bank][4])));
+      end
+
+      // The read of E needs a victim once a fill entry is free, so its bank is judged up to then.
+      if (FREE_WAY_SECOND[bank] != 2) returned = cycle;
+      for (int way = 0; way < 4; way++)
+        if (nl.spill_beat0_cycle.exists(line[bank][way]) && nl.spill_beat0_cycle[line[bank][way]] >= start &&
+            nl.spill_beat0_cycle[line[bank][way]] < returned) begin
+          case (FREE_WAY_SECOND[bank])
+            0: name = "read of C";
+            1: name = "write of C";
+            default: name = "read of E";
+          endcase
+          fail($sformatf("bank %0d: %s of set %0d spilled in cycle %0d, D written %0d cycles after the replaying %s",
+                         bank, describe(line[bank][way]), set, nl.spill_beat0_cycle[line[bank][way]],
+                         FREE_WAY_GAP[bank], name));
+        end
+    end
+
+    // A, B, C and D are resident where E was not read, so these reads must hit.
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < (FREE_WAY_SECOND[bank] == 2 ? 5 : 4); way++) ports.read_line(line[bank][way]);
+    wait_quiet();
+  endtask
+
   // ZERO AND ALLOCATION
 
   task automatic test_zero();
@@ -2066,6 +2203,105 @@ module pool_tb;
     wait_quiet();
   endtask
 
+  // RELEASE DURING THE WALK
+
+  // The reset table gives about 40 cycles from the rise of rst_n to the end of the walk, 32 of them
+  // for the tag clear and the rest in the reset synchronizers. The limit adds 10 cycles of margin.
+  localparam int         WALK_END_LIMIT = 50;
+  localparam logic [1:0] EARLY_SPACE = 1;
+  localparam logic [7:0] EARLY_OWNER = 8;
+
+  task automatic test_early_release();
+    int okay_count;
+    okay_count = 0;
+    for (int offset = 8; offset <= 10; offset++) begin
+      bit okay;
+      release_during_walk(offset, okay);
+      if (okay) okay_count++;
+    end
+    if (okay_count == 0) fail("no RELEASE write after the clk reset was answered OKAY");
+  endtask
+
+  // A RELEASE write whose address phase is offset hclk cycles after rst_n rises
+  task automatic release_during_walk(int offset, output bit okay);
+    logic [31:0] value;
+    logic [31:0] held_status;
+    logic [31:0] ready_status;
+    bit          error;
+    bit          aborted;
+    longint      rise;
+    longint      open_cycle;
+    slot_t       slot;
+    string       outcome;
+    slot = {EARLY_SPACE, EARLY_OWNER};
+
+    // lines that the reset clears
+    for (int bank = 0; bank < BANKS; bank++) begin
+      push_write(EARLY_SPACE, EARLY_OWNER, bank_line(bank, offset), 16'hffff, random_line());
+      push_write(EARLY_SPACE, EARLY_OWNER + 1, bank_line(bank, offset), 16'hffff, random_line());
+    end
+    wait_quiet();
+
+    clk_reset_pulse(3);
+    rise = cycle;
+    open_cycle = -1;
+    held_status = 0;
+    ready_status = 0;
+    ports.release_begin(EARLY_SPACE, EARLY_OWNER);
+    nl.expect_quiet(EARLY_SPACE, EARLY_OWNER);
+    fork
+      begin
+        while (nl_rsp_ready !== 1'b1 && cycle < rise + 200) @(negedge clk);
+        if (nl_rsp_ready === 1'b1) open_cycle = cycle;
+      end
+      begin
+        repeat (offset) @(negedge hclk);
+        ahb.start_now = 1;
+        ahb.transfer(1, REG_RELEASE, {22'h0, EARLY_SPACE, EARLY_OWNER}, 3'd2, value, error, aborted);
+        if (aborted) fail("RELEASE write after the clk reset aborted");
+        okay = !error && !aborted;
+        if (okay) ahb.read_ok(REG_STATUS, held_status);
+        while (cycle < rise + WALK_END_LIMIT) @(negedge clk);
+        ahb.read_ok(REG_STATUS, ready_status);
+      end
+    join
+    if (okay) outcome = "OKAY";
+    else outcome = "ERROR";
+    $display("RELEASE written %0d hclk cycles after rst_n rose: %s, STATUS 0x%0h, nl_rsp_ready high after %0d cycles",
+             offset, outcome, held_status, open_cycle < 0 ? -1 : open_cycle - rise);
+
+    if (open_cycle < 0 || open_cycle > rise + WALK_END_LIMIT)
+      fail($sformatf("RELEASE %0d hclk cycles after the reset: nl_rsp_ready not high within %0d cycles of rst_n rising",
+                     offset, WALK_END_LIMIT));
+    if (!ready_status[2])
+      fail($sformatf("RELEASE %0d hclk cycles after the reset: STATUS 0x%0h, READY low %0d cycles after rst_n rose",
+                     offset, ready_status, WALK_END_LIMIT));
+    if (okay && (!held_status[0] || held_status[1]))
+      fail($sformatf("STATUS 0x%0h right after a RELEASE written during the walk", held_status));
+
+    if (okay) begin
+      release_wait(EARLY_SPACE, EARLY_OWNER);
+      if (!nl.drop_cycle.exists(slot) || nl.drop_cycle[slot] <= rise)
+        fail($sformatf("no drop of space %0d owner %0d after the clk reset", EARLY_SPACE, EARLY_OWNER));
+      else if (open_cycle >= 0 && nl.drop_cycle[slot] <= open_cycle)
+        fail($sformatf("drop in cycle %0d before the walk ended in cycle %0d", nl.drop_cycle[slot], open_cycle));
+    end else begin
+      ports.release_end(EARLY_SPACE, EARLY_OWNER);
+      ahb.read_expect(REG_STATUS, STATUS_READY);
+      ahb.read_expect(REG_RELEASE, 0);
+    end
+    nl.reopen(EARLY_SPACE, EARLY_OWNER);
+
+    // lines read zero, and other owners work
+    for (int bank = 0; bank < BANKS; bank++) begin
+      push_read(EARLY_SPACE, EARLY_OWNER, bank_line(bank, offset));
+      push_read(EARLY_SPACE, EARLY_OWNER + 1, bank_line(bank, offset));
+      push_write(EARLY_SPACE, EARLY_OWNER + 1, bank_line(bank, offset + 8), 16'h00ff, random_line());
+      push_read(EARLY_SPACE, EARLY_OWNER + 1, bank_line(bank, offset + 8));
+    end
+    wait_quiet();
+  endtask
+
   // HCLK RESET
 
   task automatic test_hclk_reset();
@@ -2191,6 +2427,8 @@ module pool_tb;
       "copy_clean": test_copy_clean();
       "spill_wait": test_spill_wait();
       "random":     test_random();
+      "free_way":   test_free_way();
+      "early_release": test_early_release();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
