@@ -75,9 +75,7 @@
       "+test=copy",
       "+test=copy_clean",
       "+test=spill_wait",
-      "+test=random",
-      "+test=free_way",
-      "+test=early_release"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

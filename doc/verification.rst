@@ -36,7 +36,7 @@ A test can give a request the first cycle in which it may be offered. The direct
 
 Gate-level simulation starts the bench's own variables from random values, so every lookup of a key that may be absent from an associative array tests ``exists()`` in an ``if`` statement. Inside a ``?:`` operator Verilator reads the array first, and that read adds the key with a random default.
 
-The bench never overrides a parameter, never refers inside ``dut`` and writes no file. ``+seed=N`` changes the random draw of a run, and ``+trace=ADDRESS`` (the 42-bit line address in hex) prints every request, response, spill beat, fill read and drop of that line. A watchdog ends any run after 20 us of simulated time with ``BENCH FAIL``. Each run takes 1,200 to 6,600 cycles.
+The bench never overrides a parameter, never refers inside ``dut`` and writes no file. ``+seed=N`` changes the random draw of a run, and ``+trace=ADDRESS`` (the 42-bit line address in hex) prints every request, response, spill beat, fill read and drop of that line. A watchdog ends any run after 20 us of simulated time with ``BENCH FAIL``. The passing runs take 1,196 to 7,368 cycles (run so_pool, seed 1).
 
 Reference model
 ---------------
@@ -112,7 +112,7 @@ Runs
      - Every bank writes 160 lines over its 32 sets and then reads them in turn, so that every read misses with a dirty victim. Each line read is written again 16 reads after it returned. The next level answers in 16 cycles. Prints ``fill_lines_per_kcycle`` and ``spill_lines_per_kcycle`` over 1,000 cycles, fails on a request beat without spill data in that window, and prints the longest read miss in banks 0 and 7. Then every bank writes new lines that evict dirty ones for 500 cycles, and the spill beats of each bank are counted over the last 400 (station shares).
      - R3, R4, R5
    * - ``hazards``
-     - A read and a write of one line in the same cycle, followed by a read and a write in the next cycles, 24 times in every bank (at least 100 same-cycle pairs and 100 reads right behind a write are required). Then one set thrashed by eight lines with partial writes, a miss, write and read of one line in consecutive cycles, a write miss followed by a read and a write, and four read misses with a 100-cycle next level followed by eight write misses and their reads. Then three cases of the protocol models in every bank: the replay queue filled, a refill behind its own line's spill, and an install that wakes a parked read. Then the fill read behind a leaving spill beat. One line goes to a bank other than ``line[2:0]``. ``nl_req_ready`` stalls 30% of the time, except in the model cases and the fill read case.
+     - A read and a write of one line in the same cycle, followed by a read and a write in the next cycles, 24 times in every bank (at least 100 same-cycle pairs and 100 reads right behind a write are required). Then one set thrashed by eight lines with partial writes, a miss, write and read of one line in consecutive cycles, a write miss followed by a read and a write, and four read misses with a 100-cycle next level followed by eight write misses and their reads. Then three cases of the protocol models in every bank: the replay queue filled, a refill behind its own line's spill, and an install that wakes a parked read. Then the fill read behind a leaving spill beat. One line goes to a bank other than ``line[2:0]``. Last, a 3-cycle ``clk`` reset clears the pool for the free way beside a replay (see `Victim selection and the early release`_). ``nl_req_ready`` stalls 30% of the time, except in the model cases, the fill read case and the free way case.
      - R1, R6, R7
    * - ``zero``
      - Two passes over 64 lines in each bank, where the second must be all hits with no next-level traffic. Never-written lines in every space read zero with no fill read. First writes with full, partial and zero masks read back with zeros elsewhere. Eight consecutive lines go to the eight banks and are taken in one cycle. After an owner spilled in every bank, a first partial write sends no fill read, a fully written line reads without one, and a read of the partial line merges the next level's lanes. After a 6-cycle ``clk`` reset, the sweep of never-written lines, the lane-valid bits of every line position and the fill entries.
@@ -124,7 +124,7 @@ Runs
      - Every register at reset, the thresholds' 11 bits, writes to read-only registers, reserved addresses (read zero, ignore writes, OKAY), the upper address bits ignored, every ``hsize`` other than 2 answering ERROR without effect, ``RELEASE`` read back, ``DONE`` after a release, and ``OCCUPANCY`` after reads and writes.
      -
    * - ``clk_reset``
-     - A 60-cycle ``clk`` reset in mid-traffic with requests waiting on every port and random ``nl_req_ready`` stalls. The readies must be low through the reset, the first requests must be taken in the first cycle in which the readies are high, and an AHB read during the reset must get ERROR. ``STATUS`` is polled from the end of the reset, and ``READY`` must not read 1 before the operand readies have risen. Then an AHB write of ``THRESHOLD0`` with a 6-cycle ``clk`` reset starting from 30 ns before it to 24 ns after it in 16 steps. ERROR must leave the reset value. OKAY must leave the written value when the reset began before the address phase, and either value otherwise. Both outcomes must appear.
+     - A 60-cycle ``clk`` reset in mid-traffic with requests waiting on every port and random ``nl_req_ready`` stalls. The readies must be low through the reset, the first requests must be taken in the first cycle in which the readies are high, and an AHB read during the reset must get ERROR. ``STATUS`` is polled from the end of the reset, and ``READY`` must not read 1 before the operand readies have risen. Then an AHB write of ``THRESHOLD0`` with a 6-cycle ``clk`` reset starting from 30 ns before it to 24 ns after it in 16 steps. ERROR must leave the reset value. OKAY must leave the written value when the reset began before the address phase, and either value otherwise. Both outcomes must appear. Last, a ``RELEASE`` written during the walk after a 3-cycle ``clk`` reset (see `Victim selection and the early release`_).
      - R8
    * - ``hclk_reset``
      - Operand traffic runs in every bank while an AHB write of ``THRESHOLD1`` is cut by a 3-cycle ``hresetn`` pulse, six times at different points. The operand ports must keep accepting during the pulse. In the ``hclk`` cycle in which ``hresetn`` rises, an address phase writes ``THRESHOLD2``, which must answer OKAY and read back. ``THRESHOLD1`` must read either its old or its new value. Then 24 reads cut by ``hresetn`` (see `Directed cases at the ports`_).
@@ -198,6 +198,27 @@ The release run holds a directed case for it. The owner spills one line in bank 
 
 - No request may be taken in any bank during those 100 cycles, and the first request afterwards must be taken after the cycle of the drop.
 - After ``DONE`` every line of the owner in both banks reads zero, except lanes written during the release.
+
+Victim selection and the early release
+--------------------------------------
+
+Two cases check the rules that the RTL of 94dd7ef broke and 309db70 repaired. A miss must not lose a free way to a replaying pass in S3 (the bank chapter, section Victim selection), and a ``RELEASE`` written during the walk after a ``clk`` reset must be held until the walk ends, while ``nl_rsp_ready`` and ``STATUS.READY`` rise at the end of the walk (the top chapter, sections Release and Resets). Both are placed at the end of existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - case
+     - run
+     - requests and checks
+   * - free way beside a replay
+     - ``hazards``
+     - A 3-cycle ``clk`` reset first clears the pool, because the station case has filled every set. The owner then spills a line in every bank, so its filter bit is set, and the next level answers in 40 cycles without stalls. In two rounds one set of every bank holds the dirty lines A and B and two free ways. A read of C reserves one free way for its fill. A second operation that replays follows 6 cycles later (a read or a write of C, or a read of E while every fill entry is busy), and a full write of D is offered 0, 1 or 2 cycles after it, depending on the bank. At a gap of 0 (banks 0 and 1) D meets the second operation in a tie, and the two rounds give both round-robin orders. Every request must be taken in its offered cycle. D must take the last free way, and no line of the set may be spilled before the fills return. Every line then reads back as a hit, and ``OCCUPANCY0`` must count every line that the case has written or read.
+   * - release during the walk
+     - ``clk_reset``
+     - Lines of the owner and of a second owner are written in every bank before a 3-cycle ``clk`` reset. A ``RELEASE`` of the owner is written with its address phase 8, 9 or 10 ``hclk`` cycles after ``rst_n`` rises, once for each offset with a reset of its own. ``nl_rsp_ready`` and ``STATUS.READY`` must be high within 50 cycles of the rise, 10 cycles more than the walk time that the interface gives. A write answered OKAY must read back ``BUSY`` without ``DONE``, and the release must end with ``DONE`` and a drop taken after ``nl_rsp_ready`` rose. A write answered ERROR must leave ``STATUS`` at ``READY`` alone and ``RELEASE`` at 0, and at least one of the three writes must be answered OKAY. The lines of both owners read zero afterwards, and new lines of the second owner read back.
+
+On the RTL of 94dd7ef, with seeds 1 to 3, ``hazards`` fails in banks 0 to 4 with messages such as ``bank 4: space 0 owner 90 line 0xfc of set 5 spilled in cycle 6681, D written 1 cycles after the replaying write of C``, and reads of the lines that D evicted take over 50 cycles where a hit is due. Banks 5 to 7, where D comes 2 cycles after the replaying operation, do not fail. ``clk_reset`` fails with ``nl_rsp_ready not high within 50 cycles of rst_n rising``, ``READY low 50 cycles after rst_n rose`` and ``drop in cycle 2484 before the walk ended in cycle 2494`` (seed 1), for each of the three writes. There ``nl_rsp_ready`` rose 88 cycles after ``rst_n``, against 38 on the current RTL. Every earlier case of both runs passes on that RTL, and both runs pass on the current RTL with seeds 1 to 3 (runs fold_old and fold_new, Verilator builds outside sign-off). In the sign-off run of the bench on the current RTL (run so_pool, seed 1) the design check counts 12 runs, every run passes except ``copy`` and ``spill_wait`` with their known failures, ``hazards`` takes 7,368 cycles and ``clk_reset`` 2,993.
 
 Directed cases at the ports
 ---------------------------
@@ -390,7 +411,7 @@ These cases were added for the survivors of the current RTL. Each checks a rule 
      - ``hazards``
      - Every bank writes new lines that evict dirty ones while ``nl_req_ready`` is high in one cycle of four. Over 512 cycles, 128 of them with the ready high, no bank may send fewer than half of an eighth of the spill beats. The six credits of banks 5 to 7 exceed the four places in front of station 5, so station 4 sees both of its sources valid nearly always, and bank 4 gets a grant only through the counter. The same holds for station 3 on the west side.
 
-These cases add 2,300 cycles to ``hazards`` (now 6,554 cycles) and 270 to ``release`` (now 4,114). The ten runs take about 4.1 s together.
+These cases add 2,300 cycles to ``hazards`` (then 6,554 cycles) and 270 to ``release`` (now 4,114). The ten runs take about 4.1 s together.
 
 Survivors and their answers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,6 +505,6 @@ Limits of the bench
 - ``OCCUPANCY`` is compared where no set has overflowed, after evictions in one set of every bank and after releases. The victim preference of flagged spaces is observed in one set of one bank.
 - The station shares are checked only against starvation (half an eighth), because the RTL does not share the request channel equally (see `Results`_).
 - Which beat carries a fill read is checked in one directed case of ``hazards`` (a new fill read must leave with beat 0 of a waiting spill), and nowhere else.
-- ``STATUS.READY`` is only checked not to rise before the operand readies. Reads of a released owner during its release are not compared, and lanes written during a release are left open until written again.
+- ``STATUS.READY`` is checked not to rise before the operand readies, and to be high 50 cycles after ``rst_n`` rises only in the release during the walk. Reads of a released owner during its release are not compared, and lanes written during a release are left open until written again.
 - The four-state bench runs one short sequence. It does not prove that every register that reaches an output has a reset, only that none of them is unknown on that path.
 - The AHB master sends single transfers with an idle cycle between them, with no SEQ, BUSY or back-to-back pipelining.

@@ -1131,6 +1131,13 @@ module pool_tb;
     push_write(0, 9, 32'h4005, 16'h8001, random_line());
     push_read(0, 9, 32'h4005);
     wait_quiet();
+
+    // The station case has filled every set, but the free-way cases need two free ways in their
+    // sets and count OCCUPANCY0 from zero, so a short clk reset clears the pool first.
+    nl.stall_percent = 0;
+    clk_reset_pulse(3);
+    wait_port_ready();
+    free_way();
   endtask
 
   // PARKED OPERATIONS
@@ -1363,7 +1370,7 @@ module pool_tb;
   localparam int         FREE_WAY_GAP[BANKS] = '{0, 0, 1, 1, 1, 2, 2, 2};      // cycles from the second operation to D
   localparam int         FREE_WAY_SECOND[BANKS] = '{0, 2, 0, 2, 1, 0, 2, 1};   // read of C, write of C, read of E
 
-  task automatic test_free_way();
+  task automatic free_way();
     int lines;
     nl.latency = 40;
     nl.latency_spread = 0;
@@ -2176,6 +2183,7 @@ module pool_tb;
     if (errors_seen == 0 || okay_written == 0) fail("the clk reset sweep did not reach both outcomes");
 
     reset_in_test_mode();
+    early_release();
   endtask
 
   // In test mode the tester holds the reset, so the pool must stay in reset for as long as rst_n is
@@ -2211,7 +2219,7 @@ module pool_tb;
   localparam logic [1:0] EARLY_SPACE = 1;
   localparam logic [7:0] EARLY_OWNER = 8;
 
-  task automatic test_early_release();
+  task automatic early_release();
     int okay_count;
     okay_count = 0;
     for (int offset = 8; offset <= 10; offset++) begin
@@ -2427,8 +2435,6 @@ module pool_tb;
       "copy_clean": test_copy_clean();
       "spill_wait": test_spill_wait();
       "random":     test_random();
-      "free_way":   test_free_way();
-      "early_release": test_early_release();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
