@@ -14,7 +14,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 Targets and results
 -------------------
 
-Figures name their run; each run's record under runs/ gives its commit. The RTL is that of commit `62fdabe` (RTL freeze) throughout, with the testbench of the commit named. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
+Figures name their run; each run's record under runs/ gives its commit. The layouts of record (bank_z, top_route_v) and the runs before this pass are on the RTL of commit `62fdabe` (RTL freeze). The RTL at the head is that of `309db70`, which repairs two faults at the ports: a miss behind a replaying operation took a valid way while a free one was left, and a `RELEASE` written during the walk after a `clk` reset kept the banks closed until it ended. Runs named bench_r are `make bench` at commit `6d20b0c` on that RTL. Every figure that involves the register files rests on their typical-only timing view, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,10 +23,10 @@ Figures name their run; each run's record under runs/ gives its commit. The RTL 
 | hold at SS and FF, every mode | met | bank met, +2.3 ps at worst (bank_signoff_z); top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints, both modes (-92.2 and -77.3 ps in top_signoff_h) | bank_signoff_z, top_signoff_v |
 | clock-pin slew at TT | at most 60 ps | bank 53.8 ps, met; top 168.2 ps on 20 of 10,233 pins (261.0 ps on 74 in top_signoff_h) | bank_signoff_p2, top_audit_v |
 | port-register skew at SS | at most 47.2 ps from the mean | bank 72.7 ps on 480 of 12,043 port registers (53.2 ps on 28 in bank_signoff_u); top met (88.8 ps on 1 of 650 in top_signoff_h) | bank_signoff_z, top_audit_v |
-| read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, copy_clean (commit `2fe5f36`) |
-| line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, copy_clean |
-| fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2) | bench `+test=misses`, copy_clean, line_buffers |
-| fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | copy_clean |
+| read hit, port to port | at most 6 cycles | 5 cycles | bench `+test=workload`, bench_r at both levels (copy_clean on the frozen RTL, same figure) |
+| line reads and writes on hits | 8 per cycle (8,000 per kcycle) | 8,000 per kcycle | bench `+test=workload`, bench_r |
+| fills and spills, miss workload | 500 each per kcycle | 502 fills, 500 spills (444 each at `LINE_BUFFERS` = 2, frozen RTL) | bench `+test=misses`, bench_r; line_buffers |
+| fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | bench_r |
 | SLVT share | at most 35% at each level | bank 13.6% of 49,394 cells; top 7.8% of 45,427 cells, both on the final databases | bank_z, top_route_v |
 | slew at SS, TT and FF | at most 320 ps | bank met at every corner; top 10,766 pins over, nearly all on one unbuffered scan_en net (238 in top_signoff_h) | bank_signoff_z, top_signoff_v |
 | bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um | bank_place_m |
@@ -60,7 +60,7 @@ Closed and open
 Closed:
 
 - Specification, interface, bank and top chapters, review table, protocol models, reference model and testbench (12 runs at each level).
-- Full RTL of both levels at full size, frozen at `62fdabe`. The frozen RTL meets every throughput target of the specification on the workloads as defined (copy_clean).
+- Full RTL of both levels at full size, frozen at `62fdabe` and repaired at `309db70`: a miss skips only the way that the operation in S3 writes, and the top holds a `RELEASE` until the walk has ended. Each repair has a case in the bench that fails on the frozen RTL (the free-way case of `hazards`, the early release of `clk_reset`), and the pipeline model follows the new victim rule (model_s3). The RTL meets every throughput target of the specification on the workloads as defined (copy_clean on `62fdabe`; the same figures in bench_r).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
 - Bank (bank_signoff_z, on bank_z, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop (0.68%), power and every electrical limit; slack, port-register skew and the runs of `copy` and `spill_wait` are open. Scan shift through its 4 chains and SLVT share (13.6%) pass on its final database.
 - Top (top_signoff_v, on top_route_v): 15 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, equivalence, crossings, power and static IR drop (1.18% on VDD, 0.80% on VSS against 2%). Scan shift through all 40 chains and SLVT share (7.8%) pass on it.
@@ -75,7 +75,7 @@ Open (each miss stands in signoff/pending):
 - Top on bank_z's views (top_z): -157.3 ps of setup at global route on bank pins (`dn_release_owner`, the straight `wr_req_mask[0]`) and the arbiter's `nl_req_drop`, and -112.3 ps of hold in bank 4's station; its route was stopped unfinished, so there is no routed top on the bank of record.
 - Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
 - RC correlation: 3 of 1,000 paths beyond 5% on bank_z, all from scan_en into scan-enable pins (rc_bank_z); 58 on bank_v.
-- The `copy` run (470, on its mixed victims) and the `spill_wait` run (written for a replay rule that the RTL does not have) fail, so coverage and mutants are not measured. The specified replay rule was built into the RTL a second time and again took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst), so the RTL stays frozen and whether the specification keeps the rule is open.
+- The `copy` run (470, on its mixed victims) and the `spill_wait` run fail, so coverage and mutants are not measured. The read port that opens while the head of the replay queue waits for a spill entry is not built: the documents give the RTL's rule (both ports closed while the queue holds an operation), the pipeline model still has the open port, and `spill_wait`, written for it, stays as a listed miss. A trial of that rule took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst).
 - Stage margins of both levels: the bank's are derived on bank_z and the top's on top_route_v, and both levels miss them (bank_z, top_margins_v).
 
 Repository
