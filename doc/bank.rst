@@ -376,7 +376,7 @@ The run record bank_hold gives the figures of runs bank_cts_g and bank_grt_i, an
 At global route the failing paths start at a few registers and cross select nets of 60 to 80 loads into the wide S2 and S3 stages (846 endpoints from 11 registers on bank_1224). After the setup repair, two steps work on them (runs/bank_us.rst):
 
 - Each register that starts a failing path takes an earlier net of the ungated tree, by what its worst path needs, at most 35 ps, and no more than its own input setup slack less 40 ps and its output hold slack (func mode, both corners, scan paths included) plus 5 ps (``flow/bank/useful_skew.tcl``). A register behind a clock gate keeps its clock. On bank_1224's tree this moved 5 registers and took the stage from -42.0 to -28.5 ps and the route from -98.2 to -48.5 ps (bank_us).
-- Each net of 48 loads or more on a path within the stage's 25 ps setup margin gets a BUFx12 per group of at most 24 loads (``flow/bank/split_loads.tcl``). One such net, a BUFx24 with 72 loads along the macro row, had 80 ps of wire delay at global route and 108 ps routed, and its class lost 87 ps from global route to extraction on bank_1224. The first bank built with this step (bank_sp) has not been routed.
+- Each net of 48 loads or more on a path within the stage's 25 ps setup margin gets a BUFx12 per group of at most 24 loads (``flow/bank/split_loads.tcl``). One such net, a BUFx24 with 72 loads along the macro row, had 80 ps of wire delay at global route and 108 ps routed, and its class lost 87 ps from global route to extraction on bank_1224. The first bank built with both steps on the RTL at the head (bank_r) read -3.4 ps at global route and -11.6 ps routed, and after the first ECO round's full reroute +4.2 ps of setup and +3.2 ps of hold on the extracted wires (runs/bank_r.rst).
 
 Setup and hold are repaired again after both.
 

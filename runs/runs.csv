@@ -169,3 +169,10 @@ bank_us,pool_bank,grt,-28.5,-1352.3,-1.5,,,8326.9
 bank_us,pool_bank,route,-48.5,-5949.2,1.0,,,8326.9
 bank_us,pool_bank,eco1,-40.6,-4974.0,1.0,,,8342.3
 bank_sp,pool_bank,grt-split-before-repair,-32.3,-5635.6,-19.5,,,8338.3
+bank_r,pool_bank,place,-30.6,-7280.4,-7.4,,,7374.4
+bank_r,pool_bank,cts,1.0,0.0,6.4,,,8290.9
+bank_r,pool_bank,grt,-3.4,-5.2,-0.9,0,,8335.1
+bank_r,pool_bank,route,-11.6,-82.8,-2.0,,9,8335.1
+bank_r,pool_bank,eco1,4.2,0.0,3.2,,0,8346.9
+bank_r,pool_bank,final,1.0,0.0,2.5,,0,8348.3
+bank_signoff_r,pool_bank,signoff,1.0,0.0,2.5,,0,8348.3

@@ -8,9 +8,10 @@ read_sdc $sdc_func
 set block [ord::get_db_block]
 
 # OUTLINE
-# The height follows 54% utilization of the synthesized cells and macros. The width of
-# 130 um keeps the strip of eight banks, its 10 um channels and 36 um south band near 7:1
-# at the synthesized size, which is about 16,000 um2 a bank.
+# The outline is that of RTL freeze, 130.032 x 133.92 um (488 rows), which the limits hold
+# as a goal. The width of 130 um keeps the strip of eight banks, its 10 um channels and
+# 36 um south band near 7:1. The rows that 54% utilization of the synthesized cells and
+# macros would give are reported beside it.
 set target_utilization 0.54
 set site_width 0.054
 set row_height 0.27
@@ -29,11 +30,12 @@ foreach inst [$block getInsts] {
   }
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
-set rows [expr {int(ceil(($cell_area + $macro_area) / $target_utilization / $core_width / $row_height))}]
+set target_rows [expr {int(ceil(($cell_area + $macro_area) / $target_utilization / $core_width / $row_height))}]
+set rows 488
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %d rows" \
-  $cell_area $macro_area $die_width $die_height $rows]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %d rows (%d at %.0f%%)" \
+  $cell_area $macro_area $die_width $die_height $rows $target_rows [expr {100 * $target_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
