@@ -58,16 +58,16 @@ The specification allows 3% of static drop per rail from the M9 pins to any cell
      - run
    * - inside a bank
      - 1% (6.3 mV)
-     - met, with no figure in the run's record
-     - bank_signoff_z
+     - 0.68% (4.76 mV) on the worse rail, met
+     - bank_signoff_r
    * - top grid, with the banks
      - 2% (12.6 mV)
      - 1.18% on ``VDD``, 0.80% on ``VSS``, met, with ideal supplies at the M9 pins
      - top_signoff_v
 
-The top's figure was taken on the views of bank_eco_u, not of the bank of record. The last bank whose own drop is recorded read 0.68% on ``VSS`` and 0.60% on ``VDD`` (bank_signoff_p2).
+The top's figure was taken on the views of bank_eco_u, not of the bank of record.
 
-Power at TT is 113.1 mW for a bank (bank_signoff_z). The top's sign-off run gives 911.2 mW for the pool with its eight banks (top_signoff_v). Both rest on the register files' own figures, so they are estimates.
+Power at TT is 113.0 mW for a bank (bank_signoff_r). The top's sign-off run gives 911.2 mW for the pool with its eight banks (top_signoff_v). Both rest on the register files' own figures, so they are estimates.
 
 Clocks and latency
 ------------------
@@ -94,9 +94,9 @@ The Liberty views give the insertion delay from the clock pin to the earliest an
      - FF earliest / latest
      - views of run
    * - bank ``clk``
-     - midpoint 328.3 ps, ends not recorded
-     - midpoint 223.1 ps, ends not recorded
-     - bank_z, as read by top_z
+     - 250.9 / 399.2 ps
+     - 165.0 / 263.0 ps
+     - bank_r
    * - top ``clk``
      - not measured
      - not measured
@@ -106,7 +106,7 @@ The Liberty views give the insertion delay from the clock pin to the earliest an
      - not measured
      - none
 
-The bank's figures are the midpoint of the earliest and latest register clock in the views of the bank of record, as the top's tree stage read them. No record gives the two ends. The top of record (top_route_v) has no views, and its databases were lost, so no run gives the top's latency.
+The bank's figures are read from the views of the bank of record. The top of record (top_route_v) has no views, and its databases were lost, so no run gives the top's latency.
 
 The bank's latency grew by 40 ps at SS and 19 ps at FF from its views after global route to the final ones (top_route_k), so only views of a final database are handed over.
 
@@ -194,13 +194,13 @@ The design has full scan with muxed flops (``SDFHx1``) and 40 chains, each withi
      - length
      - run
    * - bank, four per bank
-     - 3,011 flops, 3,267 shift cycles in the check
-     - bank_eco_u
+     - 3,011, 3,011, 3,011 and 3,009 flops, each passed by the scan shift check
+     - bank_r
    * - top, eight
      - at most 1,455 flops, 1,711 shift cycles in the check
      - top_route_f
 
-No record gives the chain lengths of the levels of record (bank_z, top_route_v), so the table gives the last ones counted. The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
+No record gives the chain lengths of the top of record (top_route_v), so the table gives the last ones counted there. The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
 
 ``scan_en`` is held by case analysis in both modes, so its delay is not timed. Its buffer string to the far station took 8.8 ns in a placement that timed it (top_scan_enable), so the tester must leave at least that long after changing ``scan_en`` before the next clock edge. On the routed top it has not been measured.
 
@@ -248,7 +248,7 @@ At chip level the pool is timed by its own Liberty. A view with several corners 
 Open items
 ----------
 
-The runs of record are bank_signoff_z on bank_z and top_signoff_v on top_route_v. The top of record was routed on the views of bank_eco_u, and no top has been routed on bank_z's views. Every timing figure below is an estimate.
+The runs of record are bank_signoff_r on bank_r and top_signoff_v on top_route_v. The top of record was routed on the views of bank_eco_u and the RTL of freeze, and no top has been routed on bank_r's views. Every timing figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +257,23 @@ The runs of record are bank_signoff_z on bank_z and top_signoff_v on top_route_v
      - so far
      - run
    * - setup at SS
-     - bank -24.6 ps on 215 endpoints, top -77.7 ps on 174 endpoints
-     - bank_signoff_z, top_signoff_v
+     - bank met (+1.0 ps), top -77.7 ps on 174 endpoints
+     - bank_signoff_r, top_signoff_v
    * - hold at SS and FF
-     - bank met (+2.3 ps at worst), top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
-     - bank_signoff_z, top_signoff_v
+     - bank met (+2.5 ps at worst), top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
+     - bank_signoff_r, top_signoff_v
    * - port-register skew at SS, against 47.2 ps
-     - bank 72.7 ps on 480 of 12,043 port registers, top met
-     - bank_signoff_z, top_audit_v
+     - bank 68.5 ps on 123 of 12,042 port registers, top met
+     - bank_signoff_r, top_audit_v
    * - slew at SS, against 320 ps
      - top 10,766 pins over, nearly all on one unbuffered ``scan_en`` net, bank met
-     - top_signoff_v, bank_signoff_z
+     - top_signoff_v, bank_signoff_r
    * - clock-pin slew at TT, against 60 ps
      - top 168.2 ps on 20 of 10,233 pins, bank met
-     - top_audit_v, bank_signoff_z
+     - top_audit_v, bank_signoff_r
+   * - bank outline, against 130.032 x 133.92 um
+     - 130.032 x 134.19 um, one row over
+     - bank_signoff_r
    * - flat timing across the hierarchy
      - setup -280.8 ps at SS, hold -56.9 ps at FF, on top_route_v with bank_eco_u
      - flat_v

@@ -176,3 +176,8 @@ bank_r,pool_bank,route,-11.6,-82.8,-2.0,,9,8335.1
 bank_r,pool_bank,eco1,4.2,0.0,3.2,,0,8346.9
 bank_r,pool_bank,final,1.0,0.0,2.5,,0,8348.3
 bank_signoff_r,pool_bank,signoff,1.0,0.0,2.5,,0,8348.3
+top_r,pool,place,77.6,0.0,28.1,,,6253.6
+top_r,pool,cts,-21.5,-629.8,-8.3,,,7353.5
+top_r,pool,grt,-186.2,-6107.9,-139.3,,,7402.4
+top_e,pool,grt,-130.4,-16410.4,-103.3,,,7370.1
+top_e,pool,final,-103.4,-9891.5,-99.9,,1,7370.1
