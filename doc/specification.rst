@@ -375,10 +375,20 @@ Both levels have been routed, extracted and read by whole sign-off runs at SS, T
      - -0.05 at FF, 1 endpoint
      - ``u_control.s2_bypass`` into the read address of a data register file
    * - bank_signoff_u
-     - ``pool_bank``, bank of record
+     - ``pool_bank``
      - -36.1 at SS, 938 endpoints
      - met
      - ``u_control.s2_address`` into ``u_data.s3_data``
+   * - bank_signoff_z
+     - ``pool_bank``, RTL of freeze
+     - -24.6 at SS, 215 endpoints
+     - met
+     - ``u_control.s2_bypass`` into ``u_data.s3_data``
+   * - bank_signoff_r
+     - ``pool_bank``, repaired RTL, bank of record
+     - +1.0 at SS, met
+     - +2.5 at FF, met
+     - none failing
    * - top_signoff_h
      - ``pool`` on bank_eco_o2's views
      - -34.7 at SS, 23 endpoints
@@ -395,6 +405,8 @@ The bank's setup misses lie between the register tree and the clock gates' branc
 The bank rebuilt with the fitted wire figures (bank_place_u to bank_eco_u, flow of commit ``005081c``) reads -31.1 ps at global route and -89.0 ps routed and extracted. Each ECO round repairs the extraction to +5.4 ps on its own view. The bank routed again from its guides read -93.9 ps after the first round and -36.1 ps after the second (bank_signoff_u, with hold met), so the result of a round cannot be told from its repair while it routes every net again.
 
 Flat timing of top_route_v with eight copies of bank_eco_u reads -280.8 ps of setup at SS where the top on the views read +108.2 ps on the same path (flat_v). The views hold scalar setup and hold values, taken with an ideal edge at each pin, and a 407 um net had reached a bank input with 1,190 ps of slew. Every input of the bank's views therefore carries a max_transition of 60 ps, which the top's repair and sign-off keep to. The views' remaining error is measured against flat timing on the final pair.
+
+The bank of record, bank_r, splits nets of 48 loads or more on near-critical paths at global route and reads -3.4 ps there, -11.6 ps routed and extracted, and +1.0 ps after its two ECO rounds (runs/bank_r.rst). Its port-register skew (68.5 ps at SS against 47.2) is still open.
 
 Area
 ~~~~
