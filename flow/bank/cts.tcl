@@ -57,6 +57,15 @@ puts [format "cts: register clock arrival %.1f ps slow, %.1f ps fast" $register_
 # Their input hold is then repaired with delay cells.
 set macro_advance [dict create fakeregfile_32x46 50.0 fakeregfile_128x64 0.0]
 set leaf_delay 50.0                ;# the BUFx12 and its wire, as measured
+# A file whose nearest net of the right arrival lies more than repeater_distance away gets
+# a second BUFx12 beside its clock pins, and its net is then sought among those that
+# arrive repeater_delay earlier. With the 488-row outline the nearest such net of one data
+# file stood 48 um from its pins, and the buffer's wire to them ran 79.6 fF on the global
+# route, with 913 ps of slew at the pins and -225.9 ps of setup and -317.8 ps of hold into
+# the file (bank_s, stopped after global route). The wire from the net to the
+# repeater drives no register, so the router keeps it on M4 to M6.
+set repeater_distance 20.0
+set repeater_delay 25.0
 
 # Nets of the ungated tree, by following buffers down from clk and stopping at the
 # clock gates
@@ -79,6 +88,24 @@ while {[llength $pending]} {
   }
 }
 
+# The nearest net of the tree that arrives between target - 40 ps and target, as
+# {net x y distance}, or nothing
+proc nearest_tree_net {tree_nets pin_x pin_y target} {
+  set found {}
+  foreach tap $tree_nets {
+    lassign $tap net x y arrival
+    if {$arrival > $target || $arrival < $target - 40.0} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $found] || $distance < [lindex $found 3]} {
+      set found [list $net $x $y $distance]
+    }
+  }
+  return $found
+}
+
+set repeaters 0
 foreach macro [macro_insts] {
   set pins {}
   set pin_x 0
@@ -94,24 +121,19 @@ foreach macro [macro_insts] {
   set pin_x [expr {$pin_x / [llength $pins]}]
   set pin_y [expr {$pin_y / [llength $pins]}]
   set target [expr {$register_slow - [dict get $macro_advance [[$macro getMaster] getName]] - $leaf_delay}]
-  set nearest ""
-  set nearest_distance 0
-  foreach tap $tree_nets {
-    lassign $tap net x y arrival
-    if {$arrival > $target || $arrival < $target - 40.0} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-      set nearest_x $x
-      set nearest_y $y
+  set repeated 0
+  set found [nearest_tree_net $tree_nets $pin_x $pin_y $target]
+  if {[llength $found] && [lindex $found 3] > [dbu $repeater_distance]} {
+    set early [nearest_tree_net $tree_nets $pin_x $pin_y [expr {$target - $repeater_delay}]]
+    if {[llength $early]} {
+      set found $early
+      set repeated 1
     }
   }
-  if {$nearest eq ""} {
+  if {![llength $found]} {
     error "cts: no net of the register tree arrives between [expr {$target - 40.0}] and $target ps for [$macro getName]"
   }
+  lassign $found nearest nearest_x nearest_y
   set index [lsearch [macro_insts] $macro]
   set leaf_net [odb::dbNet_create $block macro_clk_$index]
   $leaf_net setSigType CLOCK
@@ -120,10 +142,22 @@ foreach macro [macro_insts] {
   $leaf setPlacementStatus PLACED
   [$leaf findITerm A] connect $nearest
   [$leaf findITerm Y] connect $leaf_net
+  if {$repeated} {
+    set far_net [odb::dbNet_create $block macro_clk_${index}_pins]
+    $far_net setSigType CLOCK
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clk_repeater_$index]
+    $repeater setLocation $pin_x $pin_y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $leaf_net
+    [$repeater findITerm Y] connect $far_net
+    set leaf_net $far_net
+    incr repeaters
+  }
   foreach iterm $pins {
     $iterm connect $leaf_net
   }
 }
+puts "cts: $repeaters register files given a repeater beside their clock pins"
 detailed_placement
 estimate_parasitics -placement
 

@@ -99,6 +99,65 @@ proc spine_node {input from_x from_y taps length stages} {
   spine_node $output $x $trunk_y [lrange $sorted $half end] $length $stages
 }
 
+# WIDE CLOCK GATES
+# A station's fill registers stand along the chain between its bank and the next, and one
+# gate's registers spanned up to 395 um (station 1: x = 41 to 436 um). Its tree then
+# reached them 40 to 130 ps after the banks' mean at SS (up to 907.2 ps against 778.0 in
+# top_t1), later than the matching target, which can only delay a group. Paths out of
+# those registers to the banks' fill pins missed setup (-109.0 ps at bank 1's
+# dn_fill_valid in top_r), and paths into them from the response register missed hold at
+# FF (-44.8 ps in top_signoff_v). A gate whose registers span more than gate_span is
+# copied, and its registers are shared among the copies in runs of about gate_part um
+# along x. Each copy takes the same clock, enable and test enable, so every register sees
+# the same gated clock, and each copy then stands at the centre of its own run.
+set gate_span 150.0
+set gate_part 100.0
+proc copy_wide_gates {} {
+  global block dbu gate_span gate_part
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set points [lsort -integer -index 0 [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    if {![llength $points]} continue
+    set span [expr {double([lindex $points end 0] - [lindex $points 0 0]) / $dbu}]
+    if {$span <= $gate_span} continue
+    set parts [expr {int(ceil($span / $gate_part))}]
+    set size [expr {int(ceil(double([llength $points]) / $parts))}]
+    for {set part 1} {$part < $parts} {incr part} {
+      set run [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {![llength $run]} break
+      set name [$gate getName]_part_$part
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      lassign [[[lindex $run 0 1] getInst] getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      foreach point $run {
+        set iterm [lindex $point 1]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr copies
+    }
+    puts [format "cts: %s drives registers over %.1f um: %d copies" [$gate getName] $span [expr {$parts - 1}]]
+  }
+  puts "cts: $copies clock gate copies"
+}
+copy_wide_gates
+
 # CLOCK GATES AT THEIR REGISTERS
 # The placer put some gates near their enable's logic, up to 400 um from their registers
 # (the fill gate of station 1 at x = 422 um, its registers at 10 to 161 um), and the tree
@@ -265,6 +324,106 @@ set tree_nets [concat [lmap net $local_nets { $net getName }] [lmap net $gate_ne
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load
+
+# LONG LEAVES
+# The builder's last cluster of a tree takes the sinks that fit no other cluster, and
+# these can lie far apart: in top_r a leaf of station 6's fill clock reached three
+# registers at x = 710 um and three at 978 to 1,007 um from its buffer at 851 um (297 um
+# with 11 loads). On global-route wires its far pins saw 429 ps of slew and 143 ps of wire
+# delay at FF, and hold into them missed by 139.3 ps. A leaf whose loads span more than
+# leaf_span keeps the run of loads nearest its buffer (runs part where two loads stand
+# more than leaf_gap apart in x; the band is a few rows high), and each other run gets a
+# buffer of the same cell at its centre, fed from the leaf buffer's own input. Every
+# register so keeps the number of buffers from its gate, and the long wire moves to a net
+# that drives no register, which the global router keeps on M4 to M7.
+set leaf_span 60.0
+set leaf_gap 20.0
+proc split_long_leaves {} {
+  global block dbu leaf_span leaf_gap
+  set split 0
+  set spread 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set points [lsort -integer -index 0 [lmap iterm $loads {
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    if {[lindex $points end 0] - [lindex $points 0 0] <= $leaf_span * $dbu} continue
+    set runs {}
+    set run {}
+    set last ""
+    foreach point $points {
+      if {$last ne "" && [lindex $point 0] - $last > $leaf_gap * $dbu} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $point
+      set last [lindex $point 0]
+    }
+    lappend runs $run
+    if {[llength $runs] < 2} {
+      incr spread
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set keep 0
+    set best ""
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      foreach point [lindex $runs $index] {
+        set distance [expr {abs([lindex $point 0] - $buffer_x)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set keep $index
+        }
+      }
+    }
+    set input [[$buffer findITerm A] getNet]
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      if {$index == $keep} continue
+      set run [lindex $runs $index]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $run {
+        lassign [[[lindex $point 1] getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name [$buffer getName]_split_[incr split]
+      set sibling [odb::dbInst_create $block [$buffer getMaster] $name]
+      $sibling setLocation [expr {round($sum_x / [llength $run])}] [expr {round($sum_y / [llength $run])}]
+      $sibling setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_output]
+      $output setSigType CLOCK
+      [$sibling findITerm A] connect $input
+      [$sibling findITerm Y] connect $output
+      foreach point $run {
+        set iterm [lindex $point 1]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  puts "cts: $split leaf buffers added for far runs of loads; $spread long leaves have no gap\
+    of more than $leaf_gap um and are left"
+}
+split_long_leaves
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -447,7 +606,9 @@ puts [format "cts: clk at the top's registers %.1f ps slow, %.1f ps fast; at the
 report_bank_clocks
 report_stage "cts before repair"
 
-repair_timing -setup -skip_gate_cloning
+# No buffer removal, as at global route (grt.tcl): a removed repeater leaves a long net
+# on a small driver.
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal
 repair_hold
 detailed_placement
 check_placement -verbose

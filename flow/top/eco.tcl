@@ -21,6 +21,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_BUILD)/9_eco.before.spef
 read_spef -corner slow $::env(TOP_BUILD)/9_eco.before.spef
 read_spef -corner fast $::env(TOP_BUILD)/9_eco.before.spef
+read_constraints
 source flow/rc/pool.tcl
 report_stage "eco before repair"
 report_bank_clocks

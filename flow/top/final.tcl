@@ -23,6 +23,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
+read_constraints
 report_stage "final"
 report_bank_clocks
 

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_stage "grt before repair"
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7_grt_hold_before_repair.rpt
 
@@ -35,8 +36,14 @@ set_dont_touch $straight_nets
 repair_design
 unset_dont_touch $straight_nets
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -skip_gate_cloning
+# No buffer removal: in top_r the repair took two of the four repeaters off the 480 um net
+# from the merged release-owner register at the centre to bank 7 (place21634 and
+# place21635), and left a BUFx4f driving 363 um; on the final global route that pin saw
+# 1,082 ps of slew and the path missed setup by 186.2 ps, where the repair had counted
+# -100.6 ps on the estimate of the new net.
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal
 estimate_parasitics -placement
+read_constraints
 repair_hold
 repair_shift_hold
 # The repaired top is routed again in full. The incremental route crashed in the
@@ -46,6 +53,7 @@ global_route -congestion_report_file $reports/7_grt_repair_congestion.rpt -allow
 global_connect
 check_gate_enables
 estimate_parasitics -global_routing
+read_constraints
 report_stage "grt"
 report_bank_clocks
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/7_grt_setup.rpt

@@ -37,6 +37,17 @@ proc read_stage {name} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read, on the parasitics of that moment. read_stage reads it with no
+# wire estimate at all, and in top_r the register that it picked (a far load of a station's
+# fill-clock leaf) was 220 ps late on the global-route estimate, so every operand port
+# read -130.4 ps against a budget that sign-off, on the final wires, would not have
+# counted. Each stage reads the constraints again after each new estimate or extraction.
+proc read_constraints {} {
+  read_sdc constraints/pool.func.sdc
+  set_propagated_clock [all_clocks]
+}
+
 proc write_stage {name} {
   write_db $::env(TOP_BUILD)/$name.odb
 }
