@@ -493,7 +493,7 @@ The drop adds up across the levels, so the 3% per rail is divided between them.
      - 18.9 mV
      - 21.0 mV
 
-The sign-off analysis reads the static drop at TT, 0.7 V, at the power of the hit workload. In the bank's run each data macro counts 2.5 mW and each tag macro 0.8 mW (23.2 mW a bank). The bank's own run gives 112.9 mW, or 161.3 mA at 0.7 V, and 0.68% (4.8 mV) inside the bank, fed at its M6 pins (bank_signoff_p2). At the top the eight banks draw 903.3 mW (1.29 A), and the top's own cells add 4.6 mW (top_signoff_k), so the banks set the top's drop.
+The sign-off analysis reads the static drop at TT, 0.7 V, at the power of the hit workload. In the bank's run each data macro counts 2.5 mW and each tag macro 0.8 mW (23.2 mW a bank). The bank's own run gives 113.0 mW, or 161.4 mA at 0.7 V, and 0.68% (4.76 mV) inside the bank, fed at its M6 pins (bank_signoff_r). At the top the eight banks draw 903.3 mW (1.29 A), and the top's own cells add 4.6 mW (top_signoff_k), so the banks set the top's drop.
 
 The analysis feeds the top over its M9 pins and hangs each bank's whole current on the middle of its 25 VDD and 25 VSS strap pins (M6, 0.288 um wide, 128 um long). All of a bank's current therefore enters the top's grid along the bank's centre line, and the grid must carry it from there. The top's grid is:
 

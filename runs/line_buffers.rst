@@ -29,4 +29,4 @@ Cells include the twelve register files, and the cell area leaves them out. Both
 
 At two entries the miss workload reaches 444 fills and 444 spills per kcycle, and 3 request beats in its window carry a fill read without spill data, so the run fails. At three entries it reaches the specification's 500 with every beat carrying a spill. The third entry costs 2,317 cells, 1,170 flip-flops and 536 um2, and the bank stays under the specification's limit of 46,000 cells. This confirms the specification's choice of 3. Neither count was placed or timed.
 
-The copy workload falls short of 500 fills at both counts, and its run fails at both. The third entry raises it from 395 to 470, but the shortfall at three entries comes from read misses reaching the banks too slowly while a write miss holds the ports closed, as described in *Top level*, section Latencies. A fourth entry is outside the accepted range of 1 to 3 and was not run.
+The copy workload falls short of 500 fills at both counts, and its run fails at both. The third entry raises it from 395 to 470. The shortfall at three entries comes from the run's own spill traffic: its reads and writes walk the same sets, so many of its reads evict a dirty line as well (*Specification*, section Throughput); the copy as the specification defines it, with clean read victims, reaches 502 fills (run copy_clean). A fourth entry is outside the accepted range of 1 to 3 and was not run.

@@ -17,21 +17,6 @@ global_route -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints
 report_stage "grt before repair"
-
-# GROUPS AGAIN (flow/top/rematch.tcl), then the whole top routed again with the new delay
-# buffers, since the incremental route had crashed on new delay cells (top_grt_t)
-source flow/top/rematch.tcl
-if {[rematch_groups]} {
-  detailed_placement
-  global_route -congestion_report_file $reports/7_grt_rematch_congestion.rpt -allow_congestion
-  # Nets made through odb stay on the estimator's list of nets to update, which only the
-  # placement estimate empties; without it the repair below stopped with EST-0104 (top_t3).
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  read_constraints
-  report_stage "grt after rematch"
-  report_bank_clocks
-}
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/7_grt_hold_before_repair.rpt
 
 # REPAIR
