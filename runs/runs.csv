@@ -181,3 +181,14 @@ top_r,pool,cts,-21.5,-629.8,-8.3,,,7353.5
 top_r,pool,grt,-186.2,-6107.9,-139.3,,,7402.4
 top_e,pool,grt,-130.4,-16410.4,-103.3,,,7370.1
 top_e,pool,final,-103.4,-9891.5,-99.9,,1,7370.1
+bank_s,pool_bank,place,-32.5,-5515.4,-7.4,,,7372.2
+bank_s,pool_bank,cts,-1.2,-1.2,6.4,,,8330.1
+bank_s,pool_bank,grt,-225.9,-160796.7,-92.1,0,,8462.0
+bank_s2,pool_bank,cts,-0.2,-0.2,6.3,,,8277.0
+bank_s2,pool_bank,grt,-2.6,-14.1,-19.4,0,,8337.9
+bank_s2,pool_bank,route,-16.1,-129.5,-3.0,,,8337.9
+top_t1,pool,cts,-29.6,-741.5,-9.5,,,7400.4
+top_t2,pool,cts,-18.3,-482.3,-9.2,,,7452.0
+top_t2,pool,grt,-142.9,-3547.1,-80.5,0,,7516.6
+top_t2,pool,final,-137.2,-2199.8,-79.6,,0,7516.6
+top_t3b,pool,grt,-155.9,-23985.0,-49.8,0,,7847.4

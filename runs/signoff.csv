@@ -8,15 +8,19 @@ pool,bench_read_hit_cycles,5
 pool,bench_spill_lines_per_kcycle,500
 pool,bench_workload_end_ns,1226.8
 pool,bench_workload_start_ns,283.8
-pool,cell_area_um2,7140.13
-pool,core_area_um2,192179
-pool,die_area_um2,192787
-pool,hold_slack_ns,-0.04479
+pool,cell_area_um2,7516.62
+pool,core_area_um2,192483
+pool,die_area_um2,193091
+pool,excepted_endpoints,322
+pool,exceptions,16
+pool,hold_slack_ns,-0.079554
+pool,max_delays_ns,10.943
 pool,period_ns,0.943
-pool,power_mw,911.176
-pool,setup_slack_ns,-0.077661
-pool,synth_cells,34787
-pool,wire_length_um,1.01808e+06
+pool,power_mw,914.572
+pool,setup_slack_ns,-0.137239
+pool,synth_cells,34781
+pool,timed_endpoints,64621
+pool,wire_length_um,1.0088e+06
 pool_bank,bench_copy_clean_fill_lines_per_kcycle,502
 pool_bank,bench_copy_clean_spill_lines_per_kcycle,500
 pool_bank,bench_cycles,1525
