@@ -45,7 +45,7 @@ The pins at the centre stand three M5 tracks apart. A pin that would fall within
 Supplies and IR drop
 --------------------
 
-The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, about 208 for each net, 1.2 um wide, running the full height of the block in pairs on a pitch of 5.4 um with 1.5 um between a ``VDD`` and a ``VSS`` strap (top_pdn_b, routed in the top of record, top_route_v). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps (every 2.16 um over the banks), and M5 and M6 in the band.
+The pool has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9 straps of its grid, about 208 for each net, 1.2 um wide, running the full height of the block in pairs on a pitch of 5.4 um with 1.5 um between a ``VDD`` and a ``VSS`` strap (top_pdn_b, routed in the top of record, top_t2). The chip must bring both nets down to these straps. Below M9 the pool's own grid has M8 along the strip, M7 down to the banks' M6 straps (every 2.16 um over the banks), and M5 and M6 in the band.
 
 The specification allows 3% of static drop per rail from the M9 pins to any cell, shared between the levels. The chip's own drop down to M9 comes on top of it.
 
@@ -62,12 +62,12 @@ The specification allows 3% of static drop per rail from the M9 pins to any cell
      - bank_signoff_r
    * - top grid, with the banks
      - 2% (12.6 mV)
-     - 1.18% on ``VDD``, 0.80% on ``VSS``, met, with ideal supplies at the M9 pins
-     - top_signoff_v
+     - 1.18% on ``VDD`` (8.24 mV), 0.75% on ``VSS`` (5.22 mV), met, with ideal supplies at the M9 pins
+     - top_signoff_t2
 
-The top's figure was taken on the views of bank_eco_u, not of the bank of record.
+The top's figure was taken with bank_r's views under it.
 
-Power at TT is 113.0 mW for a bank (bank_signoff_r). The top's sign-off run gives 911.2 mW for the pool with its eight banks (top_signoff_v). Both rest on the register files' own figures, so they are estimates.
+Power at TT is 113.0 mW for a bank (bank_signoff_r). The top's sign-off run gives 914.6 mW for the pool with its eight banks (top_signoff_t2). Both rest on the register files' own figures, so they are estimates.
 
 Clocks and latency
 ------------------
@@ -98,15 +98,15 @@ The Liberty views give the insertion delay from the clock pin to the earliest an
      - 165.0 / 263.0 ps
      - bank_r
    * - top ``clk``
-     - not measured
-     - not measured
-     - none
+     - 508.9 / 1,045.1 ps
+     - 354.3 / 761.3 ps
+     - top_t2
    * - top ``hclk``
-     - not measured
-     - not measured
-     - none
+     - 40.7 / 45.0 ps
+     - 27.1 / 30.0 ps
+     - top_t2
 
-The bank's figures are read from the views of the bank of record. The top of record (top_route_v) has no views, and its databases were lost, so no run gives the top's latency.
+The bank's figures are read from the views of the bank under the top of record, and the top's from the views of top_t2 (``make top-views`` on its final database). The top's earliest ``clk`` figure is a bank's clock pin; its registers and the banks' registers are matched near the latest figure.
 
 The bank's latency grew by 40 ps at SS and 19 ps at FF from its views after global route to the final ones (top_route_k), so only views of a final database are handed over.
 
@@ -197,10 +197,10 @@ The design has full scan with muxed flops (``SDFHx1``) and 40 chains, each withi
      - 3,011, 3,011, 3,011 and 3,009 flops, each passed by the scan shift check
      - bank_r
    * - top, eight
-     - at most 1,455 flops, 1,711 shift cycles in the check
-     - top_route_f
+     - 1,454 or 1,455 flops in each of chains 32 to 38 and 43 in chain 39, each passed by the scan shift check (1,711 shift cycles)
+     - top_t2
 
-No record gives the chain lengths of the top of record (top_route_v), so the table gives the last ones counted there. The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
+The pattern tool must be given each chain's length. ``SDFHx1`` has only an inverted output, so every stage inverts and a chain of odd length returns its data inverted. Reset and clock-domain synchronizers are not on the chains, and the register files have no scan access and no built-in self-test.
 
 ``scan_en`` is held by case analysis in both modes, so its delay is not timed. Its buffer string to the far station took 8.8 ns in a placement that timed it (top_scan_enable), so the tester must leave at least that long after changing ``scan_en`` before the next clock edge. On the routed top it has not been measured.
 
@@ -248,7 +248,7 @@ At chip level the pool is timed by its own Liberty. A view with several corners 
 Open items
 ----------
 
-The runs of record are bank_signoff_r on bank_r and top_signoff_v on top_route_v. The top of record was routed on the views of bank_eco_u and the RTL of freeze, and no top has been routed on bank_r's views. Every timing figure below is an estimate.
+The runs of record are bank_signoff_r on bank_r and top_signoff_t2 on top_t2, which was routed on bank_r's views and the repaired RTL. The bank on the frozen outline, bank_s2 (bank_signoff_s2), has no top on its views yet. Every timing figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -257,32 +257,32 @@ The runs of record are bank_signoff_r on bank_r and top_signoff_v on top_route_v
      - so far
      - run
    * - setup at SS
-     - bank met (+1.0 ps), top -77.7 ps on 174 endpoints
-     - bank_signoff_r, top_signoff_v
+     - bank met (+1.0 ps; bank_s2 -1.4 ps on 1 endpoint), top -137.2 ps on 112 endpoints
+     - bank_signoff_r, bank_signoff_s2, top_signoff_t2
    * - hold at SS and FF
-     - bank met (+2.5 ps at worst), top -34.2 ps at SS and -44.8 ps at FF on up to 1,605 endpoints
-     - bank_signoff_r, top_signoff_v
+     - bank met (+2.5 ps at worst), top -66.0 ps at SS and -79.6 ps at FF on up to 2,389 endpoints
+     - bank_signoff_r, top_signoff_t2
    * - port-register skew at SS, against 47.2 ps
-     - bank 68.5 ps on 123 of 12,042 port registers, top met
-     - bank_signoff_r, top_audit_v
+     - bank 68.5 ps on 123 of 12,042 port registers, top 50.1 ps on 67 of 650
+     - bank_signoff_r, top_signoff_t2
    * - slew at SS, against 320 ps
-     - top 10,766 pins over, nearly all on one unbuffered ``scan_en`` net, bank met
-     - top_signoff_v, bank_signoff_r
+     - top 309 pins over, bank met
+     - top_signoff_t2, bank_signoff_r
    * - clock-pin slew at TT, against 60 ps
-     - top 168.2 ps on 20 of 10,233 pins, bank met
-     - top_audit_v, bank_signoff_r
+     - met at both levels
+     - top_signoff_t2, bank_signoff_r
    * - bank outline, against 130.032 x 133.92 um
-     - 130.032 x 134.19 um, one row over
-     - bank_signoff_r
+     - bank_r 130.032 x 134.19 um, one row over; bank_s2 on the outline
+     - bank_signoff_r, bank_signoff_s2
    * - flat timing across the hierarchy
      - setup -280.8 ps at SS, hold -56.9 ps at FF, on top_route_v with bank_eco_u
      - flat_v
    * - top ``clk`` latency, per corner
-     - not measured, since the top of record has no views
-     - none
+     - given above, from top_t2's views
+     - top_t2
    * - ``scan_en`` settling on the routed top
      - not measured; 8.8 ns in a placement
      - top_scan_enable
    * - hand-off views of the levels of record
-     - not written. The top's databases are lost, and the bank's part was tried on bank_eco_p2.
+     - not written for top_t2 (``make handoff`` was not run); the bank's part was tried on bank_eco_p2.
      -

@@ -45,3 +45,35 @@ All 12 files got a repeater. The files' mean clock is 32.4 ps ahead of the regis
    * - global route
      - -2.6 / -14.1 / -19.4
      - -3.4 / -5.2 / -0.9
+   * - route, extracted (2 markers)
+     - -16.1 / -129.5 / -3.0
+     - -11.6 / -82.8 / -2.0
+   * - ECO round 1: repair, then full reroute (0 markers)
+     - +5.4 / 0.0 / +3.1, then -9.0 / -23.9 / -3.1
+     - +5.1 / 0.0 / +3.1, then +4.2 / 0.0 / +3.2
+   * - ECO round 2: repair, then full reroute (0 markers)
+     - +5.7 / 0.0 / +3.1, then final -1.4 / -1.4 / +3.4
+     - +6.8 / 0.0 / +3.2, then final +1.0 / 0.0 / +2.5
+
+.. image:: bank_s2.png
+
+Sign-off
+--------
+
+``signoff run signoff/pool_bank.toml -j 6 -D bank=build/bank_s2 --out build/signoff/pool_bank_s2 --record`` (run bank_signoff_s2), about 27 minutes beside the top's sign-off:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 8 items passed
+           fail rules/Lef58EolKeepOut/M4: 5 ...: VDD and wr_req_data[404] at 101.412 132.009 um, ...
+           fail rules/Lef58SpacingEndOfLine/M4: 1 ...: VDD and wr_req_data[404] at 101.412 132.021 um
+           fail rules/Metal_Spacing/M4: 1 ...: VDD and wr_req_data[404] at 101.412 132.021 um
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.001353 ns (at least 0), fill_entry[1]$_DFF_P_/QN to u_data.g_s2[4].s2_data_pair[8]$_DFF_P_/D; 1 of 37749 endpoints miss
+   OPEN  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.057205 ns (at most 0.04715), u_replay.g_data[0].g_pair[4].stored_pair[33]$_DFF_P_/CLK at 0.3199, mean 0.3771; 117 of 12042 port registers over
+   FAIL  goals        1 of 2 items passed
+           fail pending/die_area_um2: nothing fails under the pending row pool_bank:goals:die_area_um2: remove the row
+   SIGNOFF FAIL pool_bank (not signed off): 20 passed; failed: routing, slack, goals; open: bench, coverage, mutants, gatesim, clocks
+
+The die is 17,414 um2, the outline goal, and its pending row is removed. LVS, DRC, IR drop (4.17 mV on VDD, 4.76 mV on VSS, 0.68%), power (113.2 mW), every electrical limit and hold (+3.4 ps) pass. The routing markers lie at one operand pin on the north edge, beside a VDD shape, and the router's own check did not report them; they were not traced. Setup misses by 1.4 ps on one endpoint, which a third ECO round would be expected to mend; it was not run in this pass. Scan shift through the 4 chains (``make scan-shift-bank BANK_SCAN_DB=build/bank_s2/final.odb``) and SLVT share (9.2% of 49,223 cells) pass on the final database.

@@ -30,16 +30,16 @@ pool_bank,bench_read_hit_cycles,5
 pool_bank,bench_spill_lines_per_kcycle,500
 pool_bank,bench_workload_end_ns,1226.8
 pool_bank,bench_workload_start_ns,283.8
-pool_bank,cell_area_um2,8348.29
-pool_bank,core_area_um2,16882.9
-pool_bank,die_area_um2,17449
+pool_bank,cell_area_um2,8352.88
+pool_bank,core_area_um2,16848.4
+pool_bank,die_area_um2,17413.9
 pool_bank,excepted_endpoints,10
 pool_bank,exceptions,7
-pool_bank,hold_slack_ns,0.002489
+pool_bank,hold_slack_ns,0.003393
 pool_bank,max_delays_ns,10.943
 pool_bank,period_ns,0.943
-pool_bank,power_mw,113.003
-pool_bank,setup_slack_ns,0.001022
+pool_bank,power_mw,113.216
+pool_bank,setup_slack_ns,-0.001353
 pool_bank,synth_cells,43530
 pool_bank,timed_endpoints,65235
-pool_bank,wire_length_um,457104
+pool_bank,wire_length_um,460459

@@ -70,3 +70,31 @@ Commit ``f6564fd`` added ``flow/top/rematch.tcl``: after the first global route,
 The banks then met their port registers within 10 ps at SS and came about 20 ps after them at FF, and hold improved by 30.7 ps, but setup TNS grew from -3.5 to -24.0 ns, the worst paths now ending in the centre (``u_arbiter.u_west.out_data``, ``u_response.fill_data``, ``nl_req_rd``). It was taken out again (commit ``60183e7``) and not routed. Its first try (top_t3) had stopped with EST-0104 in the repair after the new global route, since the new nets stayed on the estimator's list; the placement estimate ahead of the global-route estimate cured that.
 
 Also seen: the second global route of the stage (after the repairs) leaves routes that miss moved pins, and the global-route estimate warns about it (EST-0026, 1,000 messages in top_t2 and top_t3b). The figures at global route carry that error; the detailed router routed every net.
+
+Sign-off (top_signoff_t2)
+-------------------------
+
+``signoff run signoff/pool.toml -j 5 -D top=build/top_t2 -D bank_views=build/bank_r/views -D bank_gds=build/bank_r/final.gds --out build/signoff/pool_t2 --record``, 74 minutes beside a bank route and the bank's sign-off:
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+           fail slew/func/SS: 309 pins over; worst load_slew29481/A 0.5808 ns (at most 0.32), wire29495/A 0.5306 ns (at most 0.32)
+           fail port_buffers: 9192 ports meet logic with no buffer or pad between: rd_req_line[0], ...
+   OPEN  slack        27 of 36 items passed
+           fail setup/func/SS: -0.13724 ns (at least 0), g_bank[7].u_station.beyond_release_valid$_SDFF_PP0_/QN to g_bank[7].u_bank/dn_release_valid; 112 of 27713 endpoints miss, by 2.215 ns in all
+           fail hold/func/SS: -0.066005 ns (at least 0), scan_in[37] to g_bank[4].u_station.beyond_fill_data[240]$_DFF_P_/SI; 366 of 27701 endpoints miss
+           fail hold/func/FF: -0.079554 ns (at least 0), u_response.fill_data[195]$_DFF_P_/QN to g_bank[3].u_station.beyond_fill_data[195]$_DFF_P_/D; 2389 of 27701 endpoints miss, by 31.52 ns in all
+           fail output_hold/func/FF: -0.005369 ns (at least 0), g_bank[6].u_bank/rd_rsp_data[352] to rd_rsp_data[3424]; 59 of 4596 endpoints miss
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.050148 ns (at most 0.04715), u_arbiter.nl_req_wr_data[25]$_DFF_P_/CLK at 0.8363, mean 0.8865; 67 of 650 port registers over
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        4 of 7 items passed
+           fail die_area_um2: 1.9309e+05 (at most 1.9279e+05)
+           error bench_copy_spill_lines_per_kcycle: this run measured no figure bench_copy_spill_lines_per_kcycle; ...
+           error bench_copy_fill_lines_per_kcycle: this run measured no figure bench_copy_fill_lines_per_kcycle; ...
+   SIGNOFF FAIL pool (not signed off): 20 passed; failed: goals; open: bench, coverage, mutants, gatesim, slack, clocks, electrical, levels
+
+LVS, DRC on 407 windows, macros, grid, routing, equivalence, crossings, power (914.6 mW with the banks), static IR drop (8.24 mV on VDD, 1.18%; 5.22 mV on VSS, 0.75%), the timing audit (sdc, exceptions, constrained) and clock-pin slew pass; top_signoff_v had 168.2 ps of clock-pin slew on 20 pins and 10,766 slew misses. The die-area goal follows bank_r's one row too many, and the two copy figures are missing because the copy run fails (pending rows). Setup is worse than top_signoff_v's -77.7 ps and hold than its -44.8 ps, for the two causes under *What is left at global route*, which the route kept.
+
+Own checks on the final database: scan shift through all 40 chains (``make scan-shift-top TOP_SCAN_DB=build/top_t2/final.odb``, longest chain 1,455 flops) and SLVT share (8.6% of 48,314 standard cells) pass. The top's views were written from the final database, one corner a session (``make top-views``): ``clk`` reaches its clock pins from 508.9 to 1,045.1 ps at SS and 354.3 to 761.3 ps at FF. Flat timing, RC correlation and stage margins were not run on top_t2.

@@ -7,7 +7,7 @@ Ambanja-RF is the storage pool of one shader core: registers, threadgroup memory
 
 ![Routed bank on the frozen outline after its two ECO rounds, no router marker, run bank_s2 (flow of commit `db57107`, RTL of `309db70`)](runs/bank_s2.png)
 
-**The design is not signed off.** Both levels are now laid out on the repaired RTL (`309db70`). The top of record is top_t2 (flow of commit `db57107`, runs/top_t2.rst), routed with no marker on the views and GDS of bank_r (flow `c94f0e9`, runs/bank_r.rst). Its sign-off run top_signoff_t2 passes 20 checks, among them LVS, DRC, IR drop, equivalence, crossings, clock-pin slew and the timing audit, and misses setup (-137.2 ps at SS), hold (-79.6 ps at FF), port-register skew (50.1 against 47.2 ps), slew on 309 pins and the die-area goal, which follows bank_r's one row too many. bank_r stays the bank under the top and meets setup and hold at its own sign-off (bank_signoff_r). The bank on the frozen outline, bank_s2 (flow `db57107`), is built and signed off in bank_signoff_s2 (below); no top has yet been built on it. Figures in this file come from the runs named beside them, recorded up to the commit that adds runs/top_t2.rst. What is open stands in signoff/pending and below.
+**The design is not signed off.** Both levels are now laid out on the repaired RTL (`309db70`). The top of record is top_t2 (flow of commit `db57107`, runs/top_t2.rst), routed with no marker on the views and GDS of bank_r (flow `c94f0e9`, runs/bank_r.rst). Its sign-off run top_signoff_t2 passes 20 checks, among them LVS, DRC, IR drop, equivalence, crossings, clock-pin slew and the timing audit, and misses setup (-137.2 ps at SS), hold (-79.6 ps at FF), port-register skew (50.1 against 47.2 ps), slew on 309 pins and the die-area goal, which follows bank_r's one row too many. bank_r stays the bank under the top and meets setup and hold at its own sign-off (bank_signoff_r). The bank on the frozen outline, bank_s2 (flow `db57107`, runs/bank_s2.rst), meets the outline goal, hold, IR drop and every electrical limit in bank_signoff_s2, and misses setup by 1.4 ps on one endpoint, routing by 7 markers at one north-edge pin, and port-register skew (57.2 ps); its figures are the bank's in runs/signoff.csv. No top has yet been built on bank_s2's views. Figures in this file come from the runs named beside them, recorded up to the commit that adds runs/top_t2.rst. What is open stands in signoff/pending and below.
 
 Targets and results
 -------------------
@@ -16,7 +16,7 @@ Figures name their run; each run's record under runs/ gives its commit. The layo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| shader clock at SS, bank | 943 ps, setup met | met, WNS +1.0 ps after two ECO rounds (flow `c94f0e9`); -3.4 ps at global route, -11.6 ps routed before the ECO, +4.2 ps after its first round; -24.6 ps on the frozen RTL's bank_z | bank_signoff_r, bank_r |
+| shader clock at SS, bank | 943 ps, setup met | bank_r met, WNS +1.0 ps after two ECO rounds (flow `c94f0e9`); bank_s2 on the frozen outline -1.4 ps on 1 endpoint after two ECO rounds (flow `db57107`; -2.6 ps at global route, -16.1 ps routed); -24.6 ps on the frozen RTL's bank_z | bank_signoff_r, bank_signoff_s2 |
 | shader clock at SS, top | 943 ps, setup met | WNS -137.2 ps on 112 endpoints, bank 7's `dn_release_valid` from a merged station register at the centre (top_t2, flow `db57107`, on bank_r's views); -77.7 ps on the frozen RTL (top_signoff_v); flat timing with the routed banks -280.8 ps on the frozen RTL | top_signoff_t2, top_signoff_v, flat_v |
 | hold at SS and FF, every mode | met | bank met, +2.5 ps at worst (bank_signoff_r); top -66.0 ps at SS and -79.6 ps at FF on up to 2,389 endpoints, both modes, response register into the stations' fill registers (-44.8 ps at FF in top_signoff_v) | bank_signoff_r, top_signoff_t2 |
 | clock-pin slew at TT | at most 60 ps | bank met (44.2 ps, the run's clock-slew figure); top met (168.2 ps on 20 pins in top_audit_v, before far leaf loads got their own buffers) | bank_signoff_r, top_signoff_t2 |
@@ -27,8 +27,8 @@ Figures name their run; each run's record under runs/ gives its commit. The layo
 | fills and spills, copy workload (clean read victims, dirty write victims) | 500 each per kcycle | 502 fills, 500 spills in `copy_clean`; the older `copy` run, whose reads also evict dirty lines, 470 fills (listed miss) | bench_r |
 | SLVT share | at most 35% at each level | bank 9.6% of 49,183 cells (bank_r), 9.2% of 49,223 (bank_s2); top 8.6% of 48,314 cells, all on the final databases | bank_r, bank_s2, top_t2 |
 | slew at SS, TT and FF | at most 320 ps | bank met at every corner; top 309 pins over at SS, worst 580.8 ps at a repair buffer's input (10,766 in top_signoff_v, nearly all on one unbuffered scan_en net) | bank_signoff_r, top_signoff_t2 |
-| bank utilization at the floorplan | 54% | 54%: outline 130.032 x 133.92 um; bank_r 130.032 x 134.19 um, one row over the outline goal (listed miss) | bank_place_m, bank_signoff_r |
-| bank size | planned 43,000 cells (limit 86,000) | 43,530 cells synthesized; 49,183 standard cells after routing and the ECO, before fill | bank_signoff_r |
+| bank utilization at the floorplan | 54% | 54.7% on the outline of RTL freeze, 130.032 x 133.92 um, which bank_s2 holds (17,414 um2, goal met); bank_r is one row taller (17,449.0 um2) | bank_signoff_s2, bank_signoff_r |
+| bank size | planned 43,000 cells (limit 86,000) | 43,530 cells synthesized; 49,183 standard cells after routing and the ECO in bank_r, 49,223 in bank_s2, before fill | bank_signoff_r, bank_s2 |
 | top's own logic | planned 35,000 cells (limit 70,000) | 34,781 cells synthesized; 48,314 standard cells after routing | top_signoff_t2, top_t2 |
 | static IR drop | 3% per rail (1% bank, 2% top) | bank 0.68% on the worse rail (4.76 mV); top 1.18% on VDD (8.24 mV) and 0.75% on VSS (5.22 mV) | bank_signoff_r, top_signoff_t2 |
 | power at TT | none | bank 113.0 mW; pool 914.6 mW with its eight banks | bank_signoff_r, top_signoff_t2 |
@@ -60,16 +60,16 @@ Closed:
 - Specification, interface, bank and top chapters, review table, protocol models, reference model and testbench (12 runs at each level).
 - Full RTL of both levels at full size, frozen at `62fdabe` and repaired at `309db70`: a miss skips only the way that the operation in S3 writes, and the top holds a `RELEASE` until the walk has ended. Each repair has a case in the bench that fails on the frozen RTL (the free-way case of `hazards`, the early release of `clk_reset`), and the pipeline model follows the new victim rule (model_s3). The RTL meets every throughput target of the specification on the workloads as defined (copy_clean on `62fdabe`; the same figures in bench_r).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
-- Bank (bank_signoff_r, on bank_r, the bank of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop (0.68%), power and every electrical limit, and setup and hold are met (its slack check failed only on a pending row that no longer had a miss, now removed); port-register skew, the outline goal and the runs of `copy` and `spill_wait` are open. Scan shift through its 4 chains and SLVT share (9.6%) pass on its final database.
+- Bank (bank_signoff_r on bank_r, the bank under the top of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop (0.68%), power and every electrical limit, and setup and hold are met; port-register skew, the outline goal and the runs of `copy` and `spill_wait` are open. Bank on the frozen outline (bank_signoff_s2 on bank_s2): 20 checks passed, among them the outline goal, LVS, DRC, IR drop (0.68% on VSS, 4.76 mV), power (113.2 mW) and every electrical limit; hold is met (+3.4 ps). Scan shift through the 4 chains and SLVT share pass on both final databases (9.6% and 9.2%).
 - Top (top_signoff_t2, on top_t2 with bank_r's views and GDS): 20 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, routing, equivalence, crossings, power, static IR drop (1.18% on VDD, 0.75% on VSS against 2%), the timing audit (sdc, exceptions, constrained) and clock-pin slew. SLVT share (8.6%) passes on its final database; scan shift is given under Open if it did not run to the end.
 - Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers, the fanout of the top's test inputs.
 
 Open (each miss stands in signoff/pending):
 
-- Bank outline: bank_r is one row (0.27 um) taller than the outline of RTL freeze (17,449.0 against 17,413.9 um2). The floorplan now holds the frozen 488 rows (54.7% utilization on bank_r's netlist), but no bank has been built with it, so whether bank_r's timing holds on the frozen outline is unmeasured.
-- Bank ECO: each round still reroutes every net; on bank_r the reroutes lost 0.9 and 5.8 ps of their repairs, where earlier banks lost 25 to 35 ps.
+- Bank on the frozen outline (bank_s2): setup -1.4 ps on one endpoint after two ECO rounds (a third was not run); 7 M4 markers between a VDD shape and the wire of pin `wr_req_data[404]` at the north edge, which the detailed router did not report (not traced); port-register skew 57.2 ps. The tree stage gives each register file a repeater beside its clock pins when its tree net lies more than 20 um away: without it, the first bank on this outline (bank_s) read -225.9 ps at global route on one file's 400 um clock wire (runs/bank_s2.rst).
+- Bank ECO: each round still reroutes every net; on bank_r the reroutes lost 0.9 and 5.8 ps of their repairs, on bank_s2 14.4 and 7.1 ps.
 - Bank clock tree. The data register files are now clocked at the register mean and the tag files 50 ps ahead, each from a buffer at its tap's driver (bank_grt_z). The 6 delay buffers that hold the register tree back to the clock gates' tree, and the gates' taps chosen on placement estimates, are not changed.
-- Bank port-register skew (68.5 ps on 123 registers, worst at u_data.rd_rsp_valid, bank_signoff_r; 72.7 ps on 480 in bank_signoff_z). Not traced on bank_r.
+- Bank port-register skew: 57.2 ps on 117 registers in bank_signoff_s2 (an early one, in the replay queue), 68.5 ps on 123 in bank_signoff_r (a late one, u_data.rd_rsp_valid). Not traced.
 - Top (top_signoff_t2, on top_t2): setup -137.2 ps on 112 endpoints, led by the release registers of stations k and 7-k, which synthesis merges into one register that the placer puts at the centre, about 500 um from bank 0 and bank 7; hold -79.6 ps at FF on up to 2,389 endpoints, from the response register at the centre into the stations' fill registers, since on the routed wires the spine's taps arrive up to 141 ps later at FF than the tree stage matched them on placement estimates; port-register skew 50.1 ps; slew over 320 ps on 309 pins; the die-area goal, which follows bank_r's extra row. A trial that matched the groups again on the first global route (top_t3b, commit `f6564fd`) took hold at global route from -80.5 to -49.8 ps but setup TNS from -3.5 to -24.0 ns, and was taken out (runs/top_t2.rst).
 - The top's tree stage now splits leaves whose loads lie far apart, copies clock gates whose registers span more than 150 um, and the repairs keep their repeaters; top_r, the top on the repaired RTL without these, read -186.2 ps of setup and -139.3 ps of hold at global route (runs/top_r.rst, runs/top_t2.rst). The bank's views on which top_t2 stands are bank_r's; a top on bank_s2's views has not been built.
 - Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
