@@ -61,7 +61,7 @@ Closed:
 - Full RTL of both levels at full size, frozen at `62fdabe` and repaired at `309db70`: a miss skips only the way that the operation in S3 writes, and the top holds a `RELEASE` until the walk has ended. Each repair has a case in the bench that fails on the frozen RTL (the free-way case of `hazards`, the early release of `clk_reset`), and the pipeline model follows the new victim rule (model_s3). The RTL meets every throughput target of the specification on the workloads as defined (copy_clean on `62fdabe`; the same figures in bench_r).
 - Constraints by level and mode, technology setup with cell lists, synthesis, and both levels' own stages from floorplan to GDS with views one corner a session, the hand-off target (`make handoff`) and the generated tables.
 - Bank (bank_signoff_r on bank_r, the bank under the top of record): 21 sign-off checks passed, among them LVS, DRC, routing, IR drop (0.68%), power and every electrical limit, and setup and hold are met; port-register skew, the outline goal and the runs of `copy` and `spill_wait` are open. Bank on the frozen outline (bank_signoff_s2 on bank_s2): 20 checks passed, among them the outline goal, LVS, DRC, IR drop (0.68% on VSS, 4.76 mV), power (113.2 mW) and every electrical limit; hold is met (+3.4 ps). Scan shift through the 4 chains and SLVT share pass on both final databases (9.6% and 9.2%).
-- Top (top_signoff_t2, on top_t2 with bank_r's views and GDS): 20 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, routing, equivalence, crossings, power, static IR drop (1.18% on VDD, 0.75% on VSS against 2%), the timing audit (sdc, exceptions, constrained) and clock-pin slew. SLVT share (8.6%) passes on its final database; scan shift is given under Open if it did not run to the end.
+- Top (top_signoff_t2, on top_t2 with bank_r's views and GDS): 20 sign-off checks passed, among them LVS, DRC on 407 windows, macros, grid, routing, equivalence, crossings, power, static IR drop (1.18% on VDD, 0.75% on VSS against 2%), the timing audit (sdc, exceptions, constrained) and clock-pin slew. Scan shift through all 40 chains and SLVT share (8.6%) pass on its final database.
 - Own checks, each seen to fail once on a bad input: scan shift, SLVT share, four-state simulation, port buffers, the fanout of the top's test inputs.
 
 Open (each miss stands in signoff/pending):
@@ -72,7 +72,7 @@ Open (each miss stands in signoff/pending):
 - Bank port-register skew: 57.2 ps on 117 registers in bank_signoff_s2 (an early one, in the replay queue), 68.5 ps on 123 in bank_signoff_r (a late one, u_data.rd_rsp_valid). Not traced.
 - Top (top_signoff_t2, on top_t2): setup -137.2 ps on 112 endpoints, led by the release registers of stations k and 7-k, which synthesis merges into one register that the placer puts at the centre, about 500 um from bank 0 and bank 7; hold -79.6 ps at FF on up to 2,389 endpoints, from the response register at the centre into the stations' fill registers, since on the routed wires the spine's taps arrive up to 141 ps later at FF than the tree stage matched them on placement estimates; port-register skew 50.1 ps; slew over 320 ps on 309 pins; the die-area goal, which follows bank_r's extra row. A trial that matched the groups again on the first global route (top_t3b, commit `f6564fd`) took hold at global route from -80.5 to -49.8 ps but setup TNS from -3.5 to -24.0 ns, and was taken out (runs/top_t2.rst).
 - The top's tree stage now splits leaves whose loads lie far apart, copies clock gates whose registers span more than 150 um, and the repairs keep their repeaters; top_r, the top on the repaired RTL without these, read -186.2 ps of setup and -139.3 ps of hold at global route (runs/top_r.rst, runs/top_t2.rst). The bank's views on which top_t2 stands are bank_r's; a top on bank_s2's views has not been built.
-- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), still worse than the -60.8 ps of the top of record.
+- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), worse than the -60.8 ps of top_route_v on the frozen RTL. Flat timing has not been run on top_t2.
 - RC correlation: 3 of 1,000 paths beyond 5% on bank_z, all from scan_en into scan-enable pins (rc_bank_z); 58 on bank_v.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run fail, so coverage and mutants are not measured. The read port that opens while the head of the replay queue waits for a spill entry is not built: the documents give the RTL's rule (both ports closed while the queue holds an operation), the pipeline model still has the open port, and `spill_wait`, written for it, stays as a listed miss. A trial of that rule took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst).
 - Stage margins of both levels: the bank's are derived on bank_z and the top's on top_route_v, and both levels miss them (bank_z, top_margins_v).
