@@ -194,3 +194,4 @@ top_t2,pool,final,-137.2,-2199.8,-79.6,,0,7516.6
 top_t3b,pool,grt,-155.9,-23985.0,-49.8,0,,7847.4
 bank_s2,pool_bank,eco1,-9.0,-23.9,-3.1,,0,8351.0
 bank_s2,pool_bank,final,-1.4,-1.4,3.4,,0,8352.9
+flat_t2,pool,flat,-167.3,,-79.4,,,

@@ -97,4 +97,4 @@ Sign-off (top_signoff_t2)
 
 LVS, DRC on 407 windows, macros, grid, routing, equivalence, crossings, power (914.6 mW with the banks), static IR drop (8.24 mV on VDD, 1.18%; 5.22 mV on VSS, 0.75%), the timing audit (sdc, exceptions, constrained) and clock-pin slew pass; top_signoff_v had 168.2 ps of clock-pin slew on 20 pins and 10,766 slew misses. The die-area goal follows bank_r's one row too many, and the two copy figures are missing because the copy run fails (pending rows). Setup is worse than top_signoff_v's -77.7 ps and hold than its -44.8 ps, for the two causes under *What is left at global route*, which the route kept.
 
-Own checks on the final database: scan shift through all 40 chains (``make scan-shift-top TOP_SCAN_DB=build/top_t2/final.odb``, longest chain 1,455 flops) and SLVT share (8.6% of 48,314 standard cells) pass. The top's views were written from the final database, one corner a session (``make top-views``): ``clk`` reaches its clock pins from 508.9 to 1,045.1 ps at SS and 354.3 to 761.3 ps at FF. Flat timing, RC correlation and stage margins were not run on top_t2.
+Own checks on the final database: scan shift through all 40 chains (``make scan-shift-top TOP_SCAN_DB=build/top_t2/final.odb``, longest chain 1,455 flops) and SLVT share (8.6% of 48,314 standard cells) pass. The top's views were written from the final database, one corner a session (``make top-views``): ``clk`` reaches its clock pins from 508.9 to 1,045.1 ps at SS and 354.3 to 761.3 ps at FF. Flat timing (run flat_t2: ``make flat-timing CHECKS_BUILD=build/checks_t2`` with ``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF`` set to top_t2's and bank_r's final netlists and SPEF) fails: -167.3 ps of setup at SS, from ``g_bank[7].u_station.beyond_release_valid`` into ``g_bank[7].u_bank/u_walker.release_owner[6]``, and -79.4 ps of hold at FF, of which -35.5 ps register to register across a bank boundary; 64 drivers, the AHB inputs among them, have no parasitics. RC correlation and stage margins were not run on top_t2.

@@ -17,7 +17,7 @@ Figures name their run; each run's record under runs/ gives its commit. The layo
 | target | specification | measured | run |
 |---|---|---|---|
 | shader clock at SS, bank | 943 ps, setup met | bank_r met, WNS +1.0 ps after two ECO rounds (flow `c94f0e9`); bank_s2 on the frozen outline -1.4 ps on 1 endpoint after two ECO rounds (flow `db57107`; -2.6 ps at global route, -16.1 ps routed); -24.6 ps on the frozen RTL's bank_z | bank_signoff_r, bank_signoff_s2 |
-| shader clock at SS, top | 943 ps, setup met | WNS -137.2 ps on 112 endpoints, bank 7's `dn_release_valid` from a merged station register at the centre (top_t2, flow `db57107`, on bank_r's views); -77.7 ps on the frozen RTL (top_signoff_v); flat timing with the routed banks -280.8 ps on the frozen RTL | top_signoff_t2, top_signoff_v, flat_v |
+| shader clock at SS, top | 943 ps, setup met | WNS -137.2 ps on 112 endpoints, bank 7's `dn_release_valid` from a merged station register at the centre (top_t2, flow `db57107`, on bank_r's views); -77.7 ps on the frozen RTL (top_signoff_v); flat timing with the routed banks -167.3 ps at SS on the same release path (flat_t2); -280.8 ps on the frozen RTL | top_signoff_t2, top_signoff_v, flat_t2 |
 | hold at SS and FF, every mode | met | bank met, +2.5 ps at worst (bank_signoff_r); top -66.0 ps at SS and -79.6 ps at FF on up to 2,389 endpoints, both modes, response register into the stations' fill registers (-44.8 ps at FF in top_signoff_v) | bank_signoff_r, top_signoff_t2 |
 | clock-pin slew at TT | at most 60 ps | bank met (44.2 ps, the run's clock-slew figure); top met (168.2 ps on 20 pins in top_audit_v, before far leaf loads got their own buffers) | bank_signoff_r, top_signoff_t2 |
 | port-register skew at SS | at most 47.2 ps from the mean | bank 68.5 ps on 123 of 12,042 port registers (bank_signoff_r); top 50.1 ps on 67 of 650 (met in top_audit_v) | bank_signoff_r, top_signoff_t2 |
@@ -72,7 +72,7 @@ Open (each miss stands in signoff/pending):
 - Bank port-register skew: 57.2 ps on 117 registers in bank_signoff_s2 (an early one, in the replay queue), 68.5 ps on 123 in bank_signoff_r (a late one, u_data.rd_rsp_valid). Not traced.
 - Top (top_signoff_t2, on top_t2): setup -137.2 ps on 112 endpoints, led by the release registers of stations k and 7-k, which synthesis merges into one register that the placer puts at the centre, about 500 um from bank 0 and bank 7; hold -79.6 ps at FF on up to 2,389 endpoints, from the response register at the centre into the stations' fill registers, since on the routed wires the spine's taps arrive up to 141 ps later at FF than the tree stage matched them on placement estimates; port-register skew 50.1 ps; slew over 320 ps on 309 pins; the die-area goal, which follows bank_r's extra row. A trial that matched the groups again on the first global route (top_t3b, commit `f6564fd`) took hold at global route from -80.5 to -49.8 ps but setup TNS from -3.5 to -24.0 ns, and was taken out (runs/top_t2.rst).
 - The top's tree stage now splits leaves whose loads lie far apart, copies clock gates whose registers span more than 150 um, and the repairs keep their repeaters; top_r, the top on the repaired RTL without these, read -186.2 ps of setup and -139.3 ps of hold at global route (runs/top_r.rst, runs/top_t2.rst). The bank's views on which top_t2 stands are bank_r's; a top on bank_s2's views has not been built.
-- Flat timing fails (-280.8 ps at SS, -47.7 ps of hold at FF, flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), worse than the -60.8 ps of top_route_v on the frozen RTL. Flat timing has not been run on top_t2.
+- Flat timing fails: on top_t2 with bank_r's netlists and parasitics, -167.3 ps of setup at SS on the release path from the merged station register into bank 7's walker, and -79.4 ps of hold at FF, -35.5 ps of it register to register across a bank boundary (flat_t2, `make flat-timing` with the FLAT_* paths set to top_t2 and bank_r). On the frozen RTL it read -280.8 ps and -47.7 ps (flat_v). The setup miss was a 1,190 ps edge at a bank input that the views, with scalar setup and hold values, did not limit; the views now carry a 60 ps max_transition on every input. With it, the tree stage's repair also buffered straight operand nets into the band, and global route fell to -160.3 ps (top_grt_x); the repairs now keep those nets alone, and global route then reads -109.8 ps with hold at -87.8 ps (top_grt_y), worse than the -60.8 ps of top_route_v on the frozen RTL.
 - RC correlation: 3 of 1,000 paths beyond 5% on bank_z, all from scan_en into scan-enable pins (rc_bank_z); 58 on bank_v.
 - The `copy` run (470, on its mixed victims) and the `spill_wait` run fail, so coverage and mutants are not measured. The read port that opens while the head of the replay queue waits for a spill entry is not built: the documents give the RTL's rule (both ports closed while the queue holds an operation), the pipeline model still has the open port, and `spill_wait`, written for it, stays as a listed miss. A trial of that rule took the miss workload to 495 fills per kcycle (runs/rtl_rule.rst).
 - Stage margins of both levels: the bank's are derived on bank_z and the top's on top_route_v, and both levels miss them (bank_z, top_margins_v).
